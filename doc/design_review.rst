@@ -1,0 +1,140 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by reviewers who had no part in it. Working
+from the requirements and the plan alone, they took concrete cases through it step by step,
+recomputed its budgets and reported only the faults that they could show with a failing case,
+and the specification carries the fix for each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The Chien search stepped upward. Loaded at alpha^(-k(n-1)) and updated by alpha^(-kP),
+       with columns at alpha^(-kp), it tested positions 16,623, 16,624 and on, modulo 32,767. A
+       single error at x^16615 was never found, so the sector was flagged uncorrectable. An error
+       at x^0 was taken for the MSB of data byte 2,018, so a good bit was flipped. An error at
+       x^300 was taken for parity, so the sector was released as corrected with the bad bit.
+     - serious
+     - Update by alpha^(kP) and columns by alpha^(kp), so column p in cycle c tests position
+       16,623 - Pc - p.
+     - ``+test=single_errors``, one error at x^16623, x^16622, x^16615, x^300, x^240 (the last
+       data bit) and x^0, against the model.
+   * - DR-2
+     - Two list entries in one SRAM word lost a correction. Errors in data bytes 8 and 9 gave
+       two entries for word 1. At two port cycles per entry, the second read came before the
+       first write had landed, and its write restored the uncorrected byte 8. About a third of
+       16-error sectors have two errors in one word.
+     - serious
+     - The entries of one word are merged into one 64-bit mask before the read, so each word is
+       read and written once.
+     - ``+test=word_merge`` (errors in adjacent bytes of one word, and in all 8 bytes of one
+       word) and ``+test=workload``, bit for bit against the model.
+   * - DR-3
+     - A 2-entry skid buffer could not absorb the release read pipeline. With 4 cycles from
+       arbitration to the output register, at least 3 reads were in flight when ``rel_tready``
+       fell, and the capture register cannot hold. Either a beat was lost, or capping the reads
+       gave about 512 cycles per sector.
+     - serious
+     - Release reads are issued against the credit of an 8-word output FIFO behind the capture
+       registers.
+     - ``+test=release_backpressure``, with ``rel_tready`` low for 1 cycle, for 100 cycles and
+       half of the time at random, while the same channel is corrected and receiving. It also
+       times a clean sector's release with ``rel_tready`` high.
+   * - DR-4
+     - A single channel alone could not reach the block's rate (about 2,360 cycles per sector),
+       and a clean sector behind a corrected one waited about 540 cycles after its own last
+       byte. The plan stated neither.
+     - minor
+     - Both figures are stated, so no test expects 2,100 or 300 cycles in these cases.
+     - ``+test=single_channel``, with every sector in error, and with corrected and clean
+       sectors alternating.
+   * - DR-5
+     - ``rel_tdata`` carried the first byte of a beat in bits [63:56], against byte 0 in [7:0]
+       in AXI4-Stream.
+     - minor
+     - The SRAM word and the beat both carry the first byte in bits [7:0].
+     - ``+test=single_errors``, whose sectors carry data bytes equal to their index modulo 256,
+       with beat 0 checked lane by lane.
+   * - DR-6
+     - An error list was reused before its correction had ended. Full search k ends at T, and
+       its correction reads entries until T + 36. Search k+1 stops after 5 cycles, and search
+       k+2 loads at about T + 3 into the list of k, overwriting entries 7 to 15 before they are
+       read. Sector k was released with 9 wrong flips and a count of 16.
+     - serious
+     - A list is freed only when its correction ends, and a search waits for a free list.
+     - ``+test=list_reuse``, three locators back to back (16 spread errors, one error in byte 0,
+       16 errors in bytes 0 to 15), with the first sector compared with the model.
+   * - DR-7
+     - The AHB-Lite port accepted a transfer while the register bank was still in reset. With
+       ``ahb_hreadyout`` high and the bank held by its synchronizer for two cycles after
+       ``hresetn`` rose, a write in the first cycle completed with OKAY and was lost.
+     - serious
+     - The port's own flops take ``hresetn`` directly, and in a data phase ``ahb_hreadyout``
+       stays low until the bank has left reset.
+     - ``+test=ahb_after_reset``, a write and its read-back starting in each of the ``hclk``
+       cycles 1, 2 and 3 after ``hresetn`` rises.
+   * - DR-8
+     - The event crossing lost or replayed events across a reset of one domain. A core reset
+       within two core cycles of a raised request dropped a released sector's event. Events held
+       through a fabric reset were counted into counters that had just been cleared.
+     - minor
+     - An event is raised after its status word is accepted. The core-side request flop is
+       reset by the synchronized fabric reset and not by ``rst_n``. Events that arrive during a
+       fabric reset are dropped.
+     - ``+test=resets``, with ``rst_n`` asserted one core cycle after a status word is accepted,
+       and ``hresetn`` held low across three releases. Counters and ``IRQ_STATUS`` are compared
+       with the model.
+   * - DR-9
+     - A core reset in mid-sector turned the tail of the sector into a new short sector, which
+       filled a half still holding old words. A release cut by the reset left the host a packet
+       with no ``rel_tlast``.
+     - minor
+     - The channel sources and stream receivers share the core reset. A tail delivered across a
+       core reset is a framing-error sector, released flagged with zeros for the words not
+       received.
+     - ``+test=resets``, a core reset alone in mid-traffic with the stream drivers not reset,
+       once during input and once during release.
+   * - DR-10
+     - The cell estimate was low. The registers that the plan names come to about 7,100 flops,
+       and the fanout limit of 8 adds about 5,300 buffers and ties, so P = 8 gives about 36,000
+       placed cells and about 780,000 um2 of cells. The sizing rule would then lower P, halving
+       the planned rate at P = 4.
+     - serious
+     - The estimate and the outline were recomputed (about 3.0 mm2 of core). P is set by the
+       sizing rule at the first synthesis, the RTL supports every P from 4 to 16, and the
+       throughput and latency bounds are written in terms of P.
+     - The first synthesis and placement in the run records (cells and flops per unit at
+       P = 8, placed cell count), and the ``parallelism`` and ``sector_cycles`` figures of
+       ``+test=workload``.
+   * - DR-11
+     - Eight nearly equal chains could not hold with the fabric registers alone on chain 7
+       (about 400 flops against about 960).
+     - minor
+     - Chains 0 to 6 hold the core registers, equal within one flop, and chain 7 is the shorter
+       fabric chain.
+     - The scan stitching report, and the scan shift simulation through every chain.
+
+The reviewers also worked through these and found them consistent:
+
+- the latency table (2,365 cycles against 2,448),
+- that four streaming channels never starve the Chien array,
+- that a search cannot find more roots than L,
+- the load on the solver and on each SRAM port,
+- the SRAMs and halos in the outline, and the pin counts per edge,
+- the port budgets at the slow corner, and the SRAM read path with 5 % OCV,
+- the Chien loop (about 4 XOR levels and a mux) and columns (about 8 levels),
+- the long north-to-south wires at 120 MHz, and the IR drop on the planned grid.
+
+Two margins remain thin. The SRAM input hold (about 1.0 ns at the slow corner and 0.4 ns at
+the fast corner) has about zero margin with a clock lead built from buffers, so hold buffers on
+the 76 live inputs of each SRAM remain the expected fix. The idle power was estimated at 6 to
+12 % of the busy figure, which holds only while fewer than about 250 flops stay ungated.
+
+A later change to the architecture gets the same review.

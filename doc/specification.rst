@@ -1,0 +1,1001 @@
+Specification
+=============
+
+The decoder ``bch_decoder`` is the read-path ECC of an SSD controller. Four NAND channels
+deliver 2 KB sectors, each at up to one byte per cycle. Every channel has its own syndrome
+unit, which checks the sector while its data bytes are written into the channel's SRAM.
+Sectors with errors then share one Berlekamp-Massey solver and one Chien search array. The
+bits found in error are flipped in the SRAM, and a single 64-bit stream releases the sectors
+to the host, each followed by a status word. A 32-bit AHB-Lite register bank on the fabric
+clock holds the enables, the threshold, the counters and the interrupt. The block is one flat
+hard macro in IHP SG13G2, closed at 120 MHz. Its ports and registers are given in the
+interface description.
+
+::
+
+   ch0..ch3 --> syndrome (x4) --> buffer (x4, SRAM) --> release --> rel_*, sts_*
+                     |                  ^                  |
+                     v                  |                  v
+                  solver --> Chien --> correction      registers (hclk, AHB-Lite)
+
+A clean sector (all syndromes zero) is ready as soon as its last byte is in, and goes straight
+to the release. A sector with errors stays in its buffer half while its syndromes go to the
+solver, its locator is searched, and the correction unit writes the fixed words back. The
+release unit then reads the half out. Each SRAM holds two sectors, so a channel can receive one
+sector while the previous one is being decoded or released.
+
+
+Code and sector format
+----------------------
+
+The code is the shortened binary BCH code over GF(2^15) with primitive polynomial
+x^15 + x + 1, correcting t = 16 errors. Its generator is the product of the minimal
+polynomials m_j(x) of alpha^j for the odd j from 1 to 31. Each has degree 15, so a sector
+carries 240 parity bits. Field elements are held in the polynomial basis, with bit i the
+coefficient of alpha^i.
+
+A sector is 2,048 data bytes followed by 30 parity bytes, 2,078 bytes or n = 16,624 bits, and
+the MSB of each byte comes first. We number the code bits in arrival order with a bit index i,
+from 0 for the MSB of data byte 0 to 16,623 for the LSB of parity byte 29. Bit i is the
+coefficient of x^(16623 - i), its position.
+
+.. list-table:: Bit index and position
+   :header-rows: 1
+
+   * - Bit
+     - Bit index i
+     - Position
+   * - data byte 0, bit 7
+     - 0
+     - 16,623
+   * - data byte 9, bit 2
+     - 77
+     - 16,546
+   * - data byte 2,047, bit 0 (last data bit)
+     - 16,383
+     - 240
+   * - parity byte 0, bit 7
+     - 16,384
+     - 239
+   * - parity byte 29, bit 0
+     - 16,623
+     - 0
+
+Bit and lane order
+~~~~~~~~~~~~~~~~~~
+
+An SRAM word holds eight consecutive data bytes in AXI4-Stream lane order, with the first of
+them in bits [7:0]. Word k of a half holds data bytes 8k to 8k+7, byte 8k+m in bits
+[8m+7:8m], and a word is released exactly as it is stored, so beat k of a sector is word k.
+Data bit i therefore lies in word i / 64 (integer division) at lane
+8 * ((i / 8) mod 8) + 7 - (i mod 8). Bit index 77 from the table above is lane 10 of word 1.
+
+A sector fills 256 words. The two halves of a channel's SRAM are words 0 to 255 and 256 to
+511, so address bit 8 selects the half. Parity is not stored.
+
+
+Decoding
+--------
+
+Syndromes
+~~~~~~~~~
+
+The syndrome unit divides the received polynomial r(x) by each of the 16 minimal polynomials,
+8 bits per cycle, and keeps 16 remainders of 15 bits. After the last byte it maps each
+remainder to its syndrome, S_j = rem_j(alpha^j), which is a constant 15 x 15 bit matrix for each j.
+A sector is clean when all 16 remainders are zero. Only the odd syndromes S_1, S_3, ..., S_31
+are formed. The solver derives the even ones as S_2i = S_i^2, and squaring in GF(2^15) is a
+fixed XOR network.
+
+Locator and the degree L
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver runs the binary inversionless Berlekamp-Massey algorithm for 16 iterations, one per
+odd syndrome. Its result is the error locator sigma(x), held as 17 coefficients of degree 0
+to 16, and the length register L. The locator degree that decides the verdict is this L, in the
+reference model and in the RTL alike. The registers sigma and B hold degrees 0 to 16, and any
+term above degree 16 is dropped. With S_m = 0 for m <= 0, the recurrence is exactly:
+
+::
+
+   sigma = 1, B = 1, gamma = 1, L = 0
+   for k = 0 .. 15:
+       delta = sum over j = 0..16 of sigma[j] * S[2k+1-j]
+       new_sigma[j] = gamma * sigma[j] + delta * B[j-1]      for j = 0..16, B[-1] = 0
+       if delta != 0 and L <= k:
+           B[j] = sigma[j-1] for j = 1..16, B[0] = 0            (old sigma times x)
+           L = 2k + 1 - L
+           gamma = delta
+       else:
+           B[j] = B[j-2] for j = 2..16, B[0] = B[1] = 0         (B times x^2)
+       sigma = new_sigma
+
+Any nonzero multiple of sigma has the same roots, so the scale that the missing inversions
+leave is harmless. Note that gamma is never zero, so sigma[0] is never zero and x = 0 is never
+a root.
+
+Dropping the terms above degree 16 never changes a correctable result. To see why, compare the
+registers with the same recurrence on unbounded polynomials.
+
+- L never decreases. It changes only when L <= k, and then becomes 2k + 1 - L, which is at
+  least k + 1.
+- In the unbounded recurrence, at the start of iteration k, deg sigma <= L and
+  deg(x B) <= 2k + 1 - L. Both hold at k = 0, and each branch of the update keeps them, so
+  sigma never has more than L roots.
+- Coefficients 0 to 16 of gamma * sigma, delta * x * B, x * sigma and x^2 * B depend only on
+  coefficients 0 to 16 of the operands. The registers therefore always hold the low 17
+  coefficients of the unbounded polynomials, as long as delta, gamma and L agree.
+- While L <= 16, sigma has nothing above degree 16, so delta is computed from all of sigma and
+  is exact. Then gamma and L are exact too.
+- If the unbounded L first exceeds 16 at iteration k, everything before k was exact, so the
+  registers reach the same L at iteration k. Since L never decreases, both end above 16.
+
+So the hardware ends with L <= 16 exactly when the unbounded algorithm does, and then sigma and
+L are the same in both. Above 16 only the verdict is used, and it agrees. A sector that is not
+clean never ends with L = 0, because its first nonzero odd syndrome S_(2k+1) sets L = 2k + 1.
+
+Chien search and positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An error at position e gives a root of sigma at alpha^(-e). The Chien array tests positions
+16,623 down to 0, P positions per cycle. Its coefficient register is loaded with
+sigma[k] * alpha^(-16623 k), and in every cycle coefficient k is multiplied by alpha^(kP).
+Column p adds up coefficient k times alpha^(kp) over the 17 coefficients. In cycle c, column p
+therefore evaluates sigma at alpha^-(16623 - Pc - p) and tests position 16,623 - Pc - p, which
+is bit index i = Pc + p.
+
+At P = 8, cycle c covers byte c of the sector and column p tests bit 7 - p of that byte. Cycle
+0, column 0 tests the first data bit (position 16,623), cycle 2,047, column 7 the last data bit
+(position 240), and cycle 2,077, column 7 position 0.
+
+A search takes ceil(16,624 / P) cycles. P divides 16,624 only for P = 4, 8 and 16. For the
+other values the columns past bit index 16,623 are masked in the last cycle. At P = 6, for
+example, the last cycle (cycle 2,770) covers bit indices 16,620 to 16,625, so columns 4 and 5
+are masked. Roots at positions 16,624 to 32,766 lie outside the shortened code and are never
+tested, so they show up as a root count below L.
+
+Verdict
+~~~~~~~
+
+Every sector that is not a framing error gets exactly one of these results:
+
+- Clean. All remainders are zero. The sector skips the solver and the Chien search, and is
+  released as received with a count of 0.
+- Uncorrectable because L > 16. The locator is not searched.
+- Uncorrectable because the root count differs from L. The search runs to position 0 and finds
+  fewer than L roots. It cannot find more, since sigma has at most L roots.
+- Corrected. The search finds L roots, and stops as soon as the count reaches L. Every root at a
+  data position flips that bit, roots at positions 239 to 0 are parity and are only counted,
+  and the count is L.
+
+An uncorrectable sector is released exactly as received, with the uncorrectable flag and a count
+of 0. Nothing is written into its buffer half before the verdict, so its data is never touched.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The framing rule at the channel ports is given in the interface description. Inside the block,
+a framing sector ends its fill at once and skips the solver. Its half becomes ready with the
+framing flag, and it is released with the data bytes as received. Data bytes that did not
+arrive are released as zeros, both in the partial last word and in the words after it.
+
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+     - Estimate (cells)
+   * - syndrome unit (x4)
+     - ``bch_syndrome``
+     - port register, 8-bit division by 16 minimal polynomials, syndrome map, zero detect, byte-to-word assembly
+     - 7,600
+   * - sector buffer (x4)
+     - ``bch_buffer``, ``bch_sram``
+     - SRAM wrapper, port arbiter, ping-pong half tracking
+     - 3,500 with correction and release
+   * - solver
+     - ``bch_solver``
+     - inversionless Berlekamp-Massey, two sectors interleaved on shared multipliers, locator queue
+     - 6,500
+   * - Chien array
+     - ``bch_chien``
+     - staging and coefficient registers, P evaluation columns, root count, two error lists
+     - 11,000
+   * - correction
+     - ``bch_correct``
+     - word merge and read-modify-write, verdict
+     - in the buffers' figure
+   * - release
+     - ``bch_release``
+     - round-robin release, output FIFO, skid buffers, status word, events
+     - in the buffers' figure
+   * - registers and crossings
+     - ``bch_regs``, ``bch_cdc_config``, ``bch_cdc_event``, ``bch_sync``, ``bch_reset_sync``
+     - AHB-Lite subordinate, counters, interrupt, handshakes, synchronizers
+     - 1,500
+
+The estimates in the table add up to about 30,000 cells at P = 8. Counting the registers that
+the units need gives about 7,100 flops, and the fanout limit of 8 adds buffers and ties, so we
+expect the first netlist at P = 8 nearer 36,000 placed cells (estimate). The Chien parallelism P
+is a parameter in ``bch_pkg`` (``CHIEN_PAR``), read by the RTL and the testbench, and the RTL is
+correct for every P from 4 to 16.
+
+The tables below give the signals between units. Widths are exact, and each signal is listed
+once, under the unit that drives it.
+
+Syndrome unit
+~~~~~~~~~~~~~
+
+Each channel's bytes are registered at the port. Each of the 16 remainder registers is updated
+as rem_j = (rem_j * x^8 + byte) mod m_j(x), so a sector takes one cycle per byte. After the last
+byte the remainders are mapped to syndromes in a result register, which the solver reads, and
+the remainder registers are free for the next sector at once. Clean and framing sectors leave
+the result register alone.
+
+The result register holds one sector. This is why ``tready`` is held low on the byte that
+would end a sector while the previous sector's syndromes still wait for the solver (the full
+rule is in the interface description). The solver reads the register 60 bits (four syndromes) a
+cycle over four cycles, so each channel-to-solver bus is 60 bits wide instead of 240. This keeps
+720 long wires out of the centre of the die at a cost of four cycles.
+
+Syndrome S_j sits at index (j - 1) / 2 of the result register. Chunk k carries indices 4k to
+4k+3, with index 4k+m in chunk bits [15m+14:15m].
+
+.. list-table:: Syndrome unit outputs
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``fill_start``
+     - 1
+     - First byte of a sector accepted. The buffer marks that half as filling.
+   * - ``wr_valid``, ``wr_addr``, ``wr_data``
+     - 1, 9, 64
+     - Word write. Always accepted, at the highest priority.
+   * - ``sector_end``
+     - 1
+     - Pulse after the sector's last word, padding included, has been issued.
+   * - ``sector_half``, ``sector_clean``, ``sector_framing``
+     - 1, 1, 1
+     - Half of the ended sector, all syndromes zero, framing error.
+   * - ``syn_pending``, ``syn_half``
+     - 1, 1
+     - The result register holds a sector waiting for the solver, and its half.
+   * - ``syn_chunk``
+     - 60
+     - Bits [59:0] of the result register, straight from flops.
+
+The syndrome unit takes ``enable`` from the configuration crossing, ``half_free`` from the
+buffer and ``syn_shift`` from the solver. ``enable`` is sampled only between sectors.
+
+Sector buffer
+~~~~~~~~~~~~~
+
+The buffer owns the channel's SRAM and its single port. It tracks each half through four
+states. A half is FREE until ``fill_start``, FILL until ``sector_end``, WAIT until the verdict
+(``cor_done``), READY until the release has finished (``head_done``), and then FREE again.
+A clean or framing sector goes from FILL straight to READY. The fill and release pointers
+alternate between the halves, so sectors leave in arrival order.
+
+The port serves incoming writes first, then correction, then release reads. Grants are
+combinational from registered state. All SRAM inputs are registered at the macro, and the read
+data goes into a capture register at the macro pins. A read requested in cycle k is in
+``rd_data`` in cycle k+3. A write needs one port cycle in every eight while the channel
+receives, which leaves the release seven cycles in eight.
+
+.. list-table:: Buffer outputs
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``half_free``
+     - 1
+     - The half that the next sector will fill is free.
+   * - ``cor_gnt``, ``rel_gnt``
+     - 1, 1
+     - Port granted to the correction or release request in this cycle.
+   * - ``rd_data``
+     - 64
+     - Capture register.
+   * - ``rd_valid_cor``, ``rd_valid_rel``
+     - 1, 1
+     - ``rd_data`` holds a correction read or a release read.
+   * - ``head_ready``, ``head_half``
+     - 1, 1
+     - The oldest sector of the channel has its verdict, and its half.
+   * - ``head_count``, ``head_uncorrectable``, ``head_framing``
+     - 5, 1, 1
+     - Its status.
+
+``bch_sram`` wraps ``RM_IHPSG13_1P_512x64_c2_bm_bist`` with the ports ``men``, ``wen``,
+``ren``, ``addr[8:0]``, ``din[63:0]``, ``dout[63:0]`` and ``test_mode``. Its ties are given
+under Memories.
+
+Solver
+~~~~~~
+
+The solver takes the waiting syndrome sets in round-robin order over the channels and keeps two
+sectors in flight. It alternates them on a bank of six GF(2^15) multipliers, each registered
+once, so the pipeline bubbles of one sector's iteration are filled by the other. An iteration
+needs at most 17 products for delta and 34 for the update, about 800 products a sector, or about
+140 cycles on six multipliers. The dependency from delta to the update adds a few cycles per
+iteration, and a lone sector must finish within 230 cycles of ``syn_pending``. Its result goes
+into a 2-entry locator queue. A locator with L > 16 is passed on unchanged, and the Chien array
+gives it the uncorrectable verdict without a search. It still takes an error list, with no
+entries, and the correction unit frees it like any other, so every result is handled alike.
+
+.. list-table:: Solver outputs
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``syn_shift``
+     - 4
+     - One per channel. Shift that channel's result register by 60 bits.
+   * - ``loc_valid``
+     - 1
+     - Queue head valid. ``loc_ready`` comes back from the Chien array.
+   * - ``loc_sigma``
+     - 255
+     - sigma[k] in bits [15k+14:15k], k = 0 to 16.
+   * - ``loc_degree``
+     - 6
+     - L, 0 to 31.
+   * - ``loc_channel``, ``loc_half``
+     - 2, 1
+     - Where the sector lies.
+
+Chien array
+~~~~~~~~~~~
+
+The staging register computes sigma[k] * alpha^(-16623 k) outside the loop while the previous
+search runs, so the next locator is loaded in the cycle after a search ends. The 255-bit
+coefficient register advances every cycle through a constant multiply and a load mux, about four
+XOR levels and a mux, and this one-cycle loop sets the search rate. Each of the P columns is a
+255-to-15-bit XOR reduction of about eight levels. Its result is registered before the zero
+detect, and the P root bits are counted.
+
+The search stops when the count reaches L, or after its last cycle. Each cycle with a root makes
+an error-list entry, which holds the bit index of the cycle's first bit (Pc) and a P-bit mask.
+Entries whose bits are all parity (first bit index 16,384 or more) are counted but not stored,
+so every stored entry fits the 14-bit ``rd_bit``. There are two lists of 16 entries, used
+alternately. A list is freed only when the correction unit has finished with it, and a search
+does not start until it has a free list.
+
+.. list-table:: Chien array outputs
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``loc_ready``
+     - 1
+     - The next locator can be taken.
+   * - ``res_valid``
+     - 1
+     - Search result valid. ``res_ready`` comes back from the correction unit.
+   * - ``res_list``, ``res_entries``
+     - 1, 5
+     - List holding the entries, and the number of stored entries (0 to 16).
+   * - ``res_count``
+     - 5
+     - Roots found, data and parity.
+   * - ``res_uncorrectable``
+     - 1
+     - L > 16, or the count differs from L at the end of a full search.
+   * - ``res_channel``, ``res_half``
+     - 2, 1
+     - Where the sector lies.
+   * - ``rd_bit``
+     - 14
+     - Bit index of mask bit 0, one cycle after ``rd_list`` and ``rd_index`` (4 bits).
+   * - ``rd_mask``
+     - P
+     - Mask bit p marks a root at bit index ``rd_bit`` + p.
+
+Correction
+~~~~~~~~~~
+
+When a result arrives, the correction unit reads the list in increasing bit index and merges the
+entries that fall in one SRAM word into one 64-bit mask, so each word is read once and written
+once. An entry can spill into the next word where P does not divide 64. Mask bits at bit index
+16,384 and above are parity and are dropped. Each word is then read, XORed with its mask and
+written back through ``cor_*``. Sixteen errors touch at most 16 words, which take about 36
+cycles. Nothing is written for an uncorrectable sector. The unit then signals the verdict with
+``cor_done`` and frees the list.
+
+.. list-table:: Correction outputs
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``res_ready``, ``rd_list``, ``rd_index``
+     - 1, 1, 4
+     - Result taken, and list read.
+   * - ``list_free``
+     - 2
+     - Pulse. The correction has finished with list n.
+   * - ``cor_req``
+     - 4
+     - Port request, one per channel.
+   * - ``cor_we``, ``cor_addr``, ``cor_wdata``
+     - 1, 9, 64
+     - Shared by the four buffers.
+   * - ``cor_done``
+     - 4
+     - Verdict pulse, one per channel.
+   * - ``cor_half``, ``cor_count``, ``cor_uncorrectable``
+     - 1, 5, 1
+     - Verdict. The count is ``res_count``, or 0 when uncorrectable.
+
+Release
+~~~~~~~
+
+The release unit serves, in round-robin order, the channels whose oldest sector is ready. A
+sector is 256 reads, issued against the credit of an 8-word output FIFO behind the capture
+registers. Up to four reads are in flight between arbitration and the output register, and the
+credit gives every one of them a place when ``rel_tready`` falls. ``rel_tready`` and
+``sts_tready`` are registered and feed 2-entry skid buffers, and every stream output comes
+from a flop. After the last beat has been accepted, the status word goes out, and the next
+sector starts only once it has been accepted. The unit then frees the half with ``head_done``
+and sends the sector's event toward the fabric.
+
+.. list-table:: Release outputs (besides the ``rel_*`` and ``sts_*`` ports)
+   :header-rows: 1
+
+   * - Signal
+     - Bits
+     - Description
+   * - ``head_done``
+     - 4
+     - The channel's oldest sector has been released and its status word accepted.
+   * - ``rel_req``, ``rel_addr``
+     - 4, 9
+     - Read request per channel, shared address.
+   * - ``evt_valid``
+     - 1
+     - Pulse in the cycle in which a status word is accepted.
+   * - ``evt_channel``, ``evt_count``, ``evt_uncorrectable``, ``evt_framing``
+     - 2, 5, 1, 1
+     - The sector's event.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``bch_regs`` is the AHB-Lite subordinate on ``hclk``. It holds the registers of the interface
+description, compares each event's count with ``THRESHOLD``, and drives ``irq`` from a flop.
+Its ``cfg_enable[3:0]`` goes to the core through ``bch_cdc_config``, which delivers
+``enable[3:0]`` on ``clk``. Events come back through ``bch_cdc_event``. Both handshakes and the
+synchronizers are described under Clocks, resets and modes.
+
+
+Throughput and latency
+----------------------
+
+With every sector in error, the Chien array is the bottleneck. A full search takes
+ceil(16,624 / P) cycles, and a full search with its reload must not take more than
+ceil(16,624 / P) + 22 cycles between successive search starts. The solver (230 cycles a sector)
+and the release (256 beats and a status word) each run in its shadow. With four channels
+streaming, every channel keeps a sector waiting, so the array never starves. The correction of
+one full search's list ends long before the next full search does, so the throughput case never
+waits for a list.
+
+.. list-table:: Bounds by parallelism (core cycles)
+   :header-rows: 1
+
+   * - P
+     - Search
+     - Cycles per sector, at most
+     - Latency, at most
+   * - 4
+     - 4,156
+     - 4,178
+     - 4,526
+   * - 5
+     - 3,325
+     - 3,347
+     - 3,695
+   * - 6
+     - 2,771
+     - 2,793
+     - 3,141
+   * - 7
+     - 2,375
+     - 2,397
+     - 2,745
+   * - 8
+     - 2,078
+     - 2,100
+     - 2,448
+   * - 9
+     - 1,848
+     - 1,870
+     - 2,218
+   * - 10
+     - 1,663
+     - 1,685
+     - 2,033
+   * - 11
+     - 1,512
+     - 1,534
+     - 1,882
+   * - 12
+     - 1,386
+     - 1,408
+     - 1,756
+   * - 13
+     - 1,279
+     - 1,301
+     - 1,649
+   * - 14
+     - 1,188
+     - 1,210
+     - 1,558
+   * - 15
+     - 1,109
+     - 1,131
+     - 1,479
+   * - 16
+     - 1,039
+     - 1,061
+     - 1,409
+
+Latency runs from a sector's last parity byte to its first corrected beat, without contention,
+and must not exceed one full search plus 370 cycles. At P = 8 the steps add up as follows.
+
+.. list-table:: Latency at P = 8
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - port register, last division step, syndrome map and zero detect
+     - 4
+   * - solver request and syndrome transfer
+     - 6
+   * - solver, lone sector
+     - 230
+   * - locator queue, staging and load
+     - 3
+   * - full Chien search
+     - 2,078
+   * - column and count pipeline, verdict
+     - 4
+   * - correction of 16 words
+     - 36
+   * - release arbitration, SRAM read, output register
+     - 4
+   * - total
+     - 2,365, against 2,448
+
+Only the search depends on P. The other steps add up to 287 cycles, which leaves 83 cycles of
+margin at every P.
+
+A clean sector is released in about 300 cycles after its last byte. Its 256 reads get seven
+port cycles in eight while the channel receives its next sector (256 * 8 / 7 = 293), plus the
+pipeline.
+
+A single channel alone cannot reach the four-channel rate, because a buffer half is held from
+the first byte of its sector until its release ends. At P = 8 that is 2,078 cycles of input, at
+most 2,365 to the first beat, 256 beats and a few cycles for the status word and the freed
+half, about 4,720 cycles in all. The two halves alternate, so with every sector in error one
+channel runs at about one sector per 2,360 cycles. For the same reason a clean sector directly
+behind a corrected one on the same channel waits for it. The corrected sector's last beat leaves
+about 2,365 + 256 = 2,621 cycles after its own last byte. The clean sector's last byte comes
+2,078 cycles after that byte, so the clean sector starts its release about 540 cycles after its
+own last byte.
+
+.. list-table:: Figures printed by the testbench
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+     - Bound
+   * - ``parallelism``
+     - every run
+     - P
+     - 4 to 16
+   * - ``sector_cycles``
+     - workload
+     - mean core cycles per released sector over the steady part, four channels at one byte per cycle, every sector with 16 errors and one of them in the last parity byte
+     - ceil(16,624 / P) + 22
+   * - ``latency_cycles``
+     - latency
+     - last parity byte to first corrected beat, one sector, full search
+     - ceil(16,624 / P) + 370
+
+The one error in the last parity byte makes every search run to its end. The workload run ends
+with all channels idle, and prints the start and end of its busy and idle windows for the power
+figures. The single-channel run checks data and order only, and is not held to the
+four-channel bound.
+
+
+Choice of P
+-----------
+
+P is chosen by a sizing rule. It takes the value from 4 to 16 whose placed cell count is
+nearest 30,000. The count includes repair buffers and leaves out the clock tree, fill and taps. The
+first synthesis and placement run at P = 8 and report cells and flops per unit. Each Chien
+column costs about 1,100 cells (estimate), so the per-unit counts show which P comes nearest,
+and that value is then placed to confirm it. P is frozen with the RTL and reads back in
+``PARAMS``. Because the throughput and latency bounds are written in terms of P, they hold at
+whatever value is chosen.
+
+The value of P is set at the first synthesis and recorded in the run records.
+
+
+Memories
+--------
+
+Each buffer is one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um. It blocks Metal1 to
+Metal4, has every signal pin on Metal2 along its bottom edge (in R0), and takes its supplies
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) on upright Metal4 stripes. The wrapper ``bch_sram`` ties
+``A_DLY`` to 1 as the datasheet recommends, every ``A_BIST_*`` input to 0, and ``A_BM`` to all
+ones, since only whole words are written. ``A_MEN`` is high only in a cycle with an access, and
+is held low while ``test_mode`` is high. The SRAM clock passes through a ``bch_clock_gate``
+enabled by the access, so an idle SRAM sees no clock edges.
+
+At the slow corner the clock-to-output is 6.5 ns (6.42 to 6.73 ns over the table) of the
+8.333 ns period. The read data therefore goes straight into the capture register at the pins,
+with no logic in between. With 5 % derate, 250 ps uncertainty and about 0.15 ns of setup, that
+path keeps about 1 ns of slack before any help from the clock. Each long route from a northern
+SRAM to the release unit starts from the capture register and has a cycle of its own.
+
+Input hold is up to 1.4 ns at the slow corner and 0.6 ns at the fast corner at the slowest
+slews of the tables, and about 1.0 and 0.4 ns at the slews we expect. We plan the SRAM clock
+about 1 ns ahead of the register tree, which helps both the read path and the input hold, while
+the inputs keep over 5 ns of setup slack. A lead built from buffers shrinks at the fast corner,
+so the hold margin is about zero. The expected fix is hold buffers on the 76 live inputs of each
+SRAM (64 data, 9 address, ``A_MEN``, ``A_WEN``, ``A_REN``), a few per input, which count
+toward the placed cells. The repair keeps 0.1 ns of hold margin at these pins. The SRAM has its
+own slow, typical and fast Liberty views, so its timing figures are not estimates.
+
+
+Clocks, resets and modes
+------------------------
+
+The core clock ``clk`` (120 MHz) runs every unit but the register bank, which runs on the fabric
+clock ``hclk`` (60 MHz). The two clocks are asynchronous. Each has its own active-low reset,
+asserted asynchronously and released through ``bch_reset_sync`` (two flops) in its own domain.
+In test mode ``bch_reset_sync`` passes the raw reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, and for the two synchronizer cycles after it rises, every core unit is
+held. All halves return to FREE, so every sector in flight is dropped. The SRAM contents are not
+cleared, because the half states say which words are valid. The core side of the configuration
+crossing resets to all channels disabled, so ``tready`` stays low until the enables have crossed
+again. ``rel_tvalid`` and ``sts_tvalid`` are low, and a release cut by the reset is not
+completed. The fabric registers and counters keep their values.
+
+An event is raised only after its status word has been accepted, so a dropped sector is never
+counted. The core-side request flop of the event crossing is reset by the fabric reset,
+synchronized into ``clk``, and not by ``rst_n``. An event raised just before a core reset
+therefore completes through it.
+
+The channel sources and the stream receivers are expected on the same reset as the core. A
+source that goes on with a sector across a core reset delivers its tail as a new sector, which
+ends early on ``tlast`` and is released as a framing error.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``hresetn`` returns every register to its reset value and clears the counters. It also holds the
+core-side event request flop in reset, so the events of sectors released meanwhile are dropped
+and never counted into the freshly cleared counters. The core goes on with the sectors it has
+accepted. Once the fabric is out of reset, the configuration crossing delivers the reset value
+of ``CTRL``, and each channel applies it at its next sector boundary.
+
+The AHB-Lite port's own flops (address phase, ``ahb_hreadyout``, ``ahb_hrdata``) take
+``hresetn`` directly, while the rest of the bank leaves reset two cycles later through the
+synchronizer. A transfer whose address phase falls in the first cycle after ``hresetn`` rises is
+therefore captured, and its data phase holds ``ahb_hreadyout`` low until the bank has left reset.
+An AHB-Lite system releases its reset just after an ``hclk`` edge, and the release reaches the
+port flops within one core period, well before the next ``hclk`` edge.
+
+Crossings
+~~~~~~~~~
+
+Every single-bit crossing goes through ``bch_sync``, two flops. No chain of stages is shared
+and nothing else reads a first stage.
+
+The configuration crossing (``bch_cdc_config``) is a four-phase handshake from the fabric to the
+core. The fabric side loads ``cfg_enable`` into a holding register and raises a request. The
+core side sees the synchronized request, takes the value and acknowledges, and the fabric side
+loads the current value again after each complete handshake. Because it repeats continuously,
+the core holds the programmed enables again shortly after a reset of either side, with no
+software action. The bound on that delay is in the interface description. The threshold does
+not cross, since the fabric compares the count of each event with it.
+
+The event crossing (``bch_cdc_event``) is a four-phase handshake from the core to the fabric.
+The release unit's ``evt_*`` fields are loaded into a 9-bit holding register, which is never
+reset, and the request is raised. The fabric side takes the fields when it sees the request,
+updates the counters and ``IRQ_STATUS``, and acknowledges. Events come at most once every 256
+core cycles, since a sector takes 256 beats. A round trip takes about six cycles of each clock
+(estimate), which is 54 core cycles at the slowest ``hclk`` that the interface allows (one eighth
+of ``clk``). One holding register is therefore enough.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Use
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - functional operation
+     - 0
+     - 0
+   * - ``shift``
+     - scan shift at 25 MHz on both clocks
+     - 1
+     - 1
+
+The constraints of each mode hold ``scan_en`` and ``test_mode`` at these values by case
+analysis, and the clock periods of each mode are given under Timing budgets. In ``shift`` the clock gates pass the clock through their test enable, the reset
+synchronizers pass the raw resets, and the SRAMs are disabled.
+
+
+Clock gating and idle power
+---------------------------
+
+With all channels idle and no sector in flight, standard-cell power must be at most 15 % of its
+figure in the sustained workload, and the clock tree counts in both. At 120 MHz the tree is most
+of the idle power, so we stop it close to the root. Every clock gate is the kit's
+``sg13g2_slgcp_1`` behind ``bch_clock_gate``, with its test enable on ``scan_en``. The gated
+groups are each syndrome unit's remainder and result registers, each SRAM clock, the solver
+contexts, the Chien staging and coefficient registers, the error lists, the output FIFO and the
+fabric counter writes. The control flops (state machines, valid bits, running counters) stay on
+the free clock, about 150 of them.
+
+Each gate enable comes from a flop, and the gate's latch samples it while the clock is low, so it
+controls the next rising edge. Since the gates sit near the root and the enable flops at the
+leaves, the enable path loses the leaf insertion delay, about 1 ns (estimate). The gating check
+still has several nanoseconds of slack.
+
+The estimate below uses the typical library. A scan flop draws about 22 fJ a cycle at its clock
+pin, plus about 4 fJ to charge the pin (3 fF at 1.2 V) and about as much again in the tree's
+leaves, about 35 fJ in all.
+
+.. list-table:: Idle power estimate at 120 MHz
+   :header-rows: 1
+
+   * - Window
+     - Clocked flops
+     - Energy per cycle
+     - Power
+   * - busy (workload)
+     - about 1,500 (Chien loop, one syndrome unit on average, solver and release part of the time, control)
+     - 53 pJ clock, 45 pJ Chien columns, 20 pJ elsewhere, about 120 pJ
+     - about 14 mW
+   * - idle
+     - about 150 control flops, about 40 gates and the trunk
+     - about 10 pJ
+     - about 1.2 mW
+
+The ratio comes to about 8 % (estimate). Every further 100 free-running flops add about
+0.4 mW, about 3 points. We keep the free-running flops near 150 and treat 250 as the ceiling,
+which leaves room for a busy figure below our estimate. The figures come from the workload run's
+busy and idle windows on the final netlist.
+
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 8 chains after the first global placement, by location.
+Chains 0 to 6 hold the core registers and are equal within one flop. Chain 7 holds the fabric
+registers, about 400 flops against about 960 on each core chain (estimate, from about 7,100
+flops in all). No chain crosses a clock domain, so no lockup latch is needed. No chain ends on
+the first stage of a synchronizer, because a first stage may feed only its next stage and a
+chain end drives ``scan_out``. A full load takes about 960 shift cycles, 38 us at 25 MHz.
+
+The chains are checked by a scan shift simulation through every chain on the routed netlist.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1 (width to height). Its starting utilization is 46 %, counted
+as the synthesized cell area (with scan flops) plus the four SRAMs over the core area. The sizes
+below are at P = 8 and are estimates. At RTL freeze the outline is recomputed from the netlist
+at the chosen P, and then it is fixed.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area
+     - about 780,000 um2
+     - 7,100 scan flops at about 69 um2 plus 29,000 other cells at about 10 um2
+   * - SRAM area
+     - 600,410 um2
+     - 4 x 784.48 x 191.34 um
+   * - core area
+     - about 3.0 mm2
+     - (780,000 + 600,410) / 0.46
+   * - core
+     - about 1,976 x 1,520 um
+     - 1.3:1, snapped to 402 rows of 3.78 um and whole 0.48 um sites
+   * - die
+     - about 1,995 x 1,535 um
+     - 9.6 um (20 sites) beside the core and 7.56 um (2 rows) above and below
+   * - centre gap in each SRAM row
+     - about 407 um
+     - 1,976 - 2 x 784.48
+   * - middle band, full width
+     - about 1,057 um high
+     - 1,520 - 2 x (191.34 + 40)
+   * - area left for cells
+     - about 2.28 mm2
+     - core less SRAMs and halos (4 x 784.48 x 40 um)
+   * - mean cell density at start
+     - about 34 %
+     - 780,000 / 2,276,000, about 40 % after the tree and repair (15 to 20 % more cells)
+
+::
+
+                       north: ch0..ch3 pins in the centre gap
+    +---------------------------------------------------------------------+
+    | [ SRAM ch0, R0, pins south ]    gap    [ SRAM ch1, R0, pins south ] |
+    |    capture and write row                  capture and write row     |
+    | AHB                       syndrome units                            |
+    | registers                     solver                                |
+    | clocks, resets              Chien array                             |
+    | and scan              correction and release                        |
+    |    capture and write row                  capture and write row     |
+    | [ SRAM ch2, MX, pins north ]    gap    [ SRAM ch3, MX, pins north ] |
+    +---------------------------------------------------------------------+
+                       south: rel_* and sts_* pins in the centre gap
+
+The SRAMs sit in the four corners, flush with the core edges. The northern pair is placed R0
+and the southern pair MX, so every pin edge faces the logic. Each has a 40 um halo on its pin
+side, which leaves the router a channel for its 141 signals (76 inputs, 64 outputs and the
+clock) and the ties of its other 207 inputs. Each buffer's capture, write and control registers
+form a row just beyond the halo, along the pin edge.
+
+The data flows from north to south through the middle. The syndrome units sit under the north
+gap, the solver below them, the Chien array at the centre, and correction and release above the
+south gap. Channels 2 and 3 send their bytes south over one pipeline register to their
+assembly registers beside their SRAMs, so 9 wires per channel travel about 1.1 mm instead of 64.
+The register bank sits along the west edge beside its pins.
+
+The Chien array is where routing decides closure. Its 255 coefficient flops sit in the middle
+of the array with the columns around them, and the array is kept below about 55 % local density
+by a placement region or soft blockages, so that its XOR trees can route. At P = 8 the array is
+about 210,000 um2 of cells (estimate), so it needs a region of about 380,000 um2, some 620 um
+on a side.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - north, centre gap
+     - ``ch0_*`` to ``ch3_*``, channel 0 westmost
+     - 44
+     - Metal4
+   * - south, centre gap
+     - ``rel_*``, ``sts_*``
+     - 87
+     - Metal4
+   * - west, middle band
+     - AHB-Lite, ``irq``, clocks, resets, scan
+     - 109
+     - Metal3
+   * - east
+     - none
+     - 0
+     -
+
+Pins are placed at most four tracks apart and centred in their span. The 44 northern pins take
+about 83 um and the 87 southern pins about 165 um of the 407 um gaps, and the 109 western pins
+about 181 um of the 1,057 um band. On the west edge ``clk``, ``rst_n`` and the scan pins lie
+to the south, with ``hclk``, ``hresetn``, ``irq`` and the AHB-Lite bus above them, next to the
+register bank.
+
+
+Power grid and layers
+---------------------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails along the rows, vertical TopMetal1
+straps over the core every 75.6 um (20 rows) with via stacks down to the rails, and horizontal
+Metal5 straps across each SRAM that pick up its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+stripes and join the TopMetal1 straps above them. The block's supply pins are the TopMetal1
+straps. TopMetal2 is left to the chip.
+
+Static IR drop must stay within 2 % on each rail, 24 mV at 1.2 V. This is the block's own share
+of the chip's drop, since the two add. The straps are fed along their whole length from the
+TopMetal1 pins, so the drop lies in the via stacks, the SRAM straps and the Metal1 rails between
+straps. At about 14 mW over 2.3 mm2 (estimate), a 0.44 um rail between straps 75.6 um apart
+drops only microvolts, so we expect the total well within the budget.
+
+
+Timing budgets
+--------------
+
+Setup and hold are checked in both modes at the slow corner (1.08 V, 125 C) and the fast
+corner, with extracted parasitics, propagated clocks and 5 % derate, early and late, on cells
+and nets. Setup binds at the slow corner.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+     - 250 ps
+     - 50 ps
+   * - ``hclk``
+     - 16.666 ns
+     - 40 ns
+     - 450 ps
+     - 50 ps
+
+Every input goes into a flop and every output comes from one. Port delays count from the mean
+clock arrival at the registers, so the time left inside is the period less the outside delay
+and the setup uncertainty. The requirements give one delay for each stream interface, and we
+apply it in both directions. Every input is driven by ``sg13g2_buf_4``, and the minimum delay is
+0 throughout.
+
+.. list-table:: Port budgets (func)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Left inside
+     - Load
+   * - channel inputs and ``chN_tready``
+     - ``clk``
+     - 3.8 ns
+     - 4.28 ns
+     - 10 fF
+   * - ``rel_*``, ``sts_*`` and their ``tready``
+     - ``clk``
+     - 4.2 ns
+     - 3.88 ns
+     - 30 fF
+   * - AHB-Lite inputs
+     - ``hclk``
+     - 7.5 ns
+     - 8.72 ns
+     -
+   * - AHB-Lite outputs and ``irq``
+     - ``hclk``
+     - 6.7 ns
+     - 9.52 ns
+     - 10 fF
+
+The tightest is the south edge, where 3.88 ns must cover a flop's clock-to-output (about 0.5 ns
+at slow) and the wire into 30 fF, so the output flops of the release unit sit near the south
+pins. With a minimum input delay of 0, an input flop clocked late in the tree can miss hold, and
+the repair adds a delay buffer there.
+
+Paths between ``clk`` and ``hclk`` exist only into synchronizer first stages and out of the two
+holding registers. Each is bounded by a maximum delay of 8.333 ns with clock latency ignored,
+and its hold check is removed. The handshakes hold their data for at least two destination
+cycles before it is sampled, so one core period is ample. The raw resets reach only the reset
+synchronizers and the AHB-Lite port flops described above. They are bounded to one core period
+as well, with no hold check, since the synchronizers take the release.
