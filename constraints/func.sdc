@@ -1,0 +1,106 @@
+# bch_decoder functional mode
+
+# Clocks
+set core_period 8.333
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+set fabric_period 16.666
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 0.45 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# The layout flow reads this file through flow.sdc, which sets scan_left_free, so that scan and
+# functional paths are repaired together. Sign-off reads it directly and holds both inputs.
+if {![info exists ::scan_left_free]} {
+    # Scan shift is off in functional mode, so the scan muxes pass functional data.
+    set_case_analysis 0 [get_ports scan_en]
+    # Test mode is off, so the reset synchronizers are in use and the SRAMs can be enabled.
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [get_ports {ch*_tready ahb_hrdata* ahb_hreadyout ahb_hresp irq scan_out*}]
+set_load 0.030 [get_ports {rel_tdata* rel_tvalid rel_tlast rel_tid* sts_tdata* sts_tvalid}]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Channel streams
+set channel_in [get_ports {ch*_tdata* ch*_tvalid ch*_tlast}]
+set_input_delay {*}$core -max 3.8 $channel_in
+set_input_delay {*}$core -min 0.0 $channel_in
+set_output_delay {*}$core -max 3.8 [get_ports ch*_tready]
+set_output_delay {*}$core -min 0.0 [get_ports ch*_tready]
+
+# Release stream
+set release_out [get_ports {rel_tdata* rel_tvalid rel_tlast rel_tid*}]
+set_output_delay {*}$core -max 4.2 $release_out
+set_output_delay {*}$core -min 0.0 $release_out
+set_input_delay {*}$core -max 4.2 [get_ports rel_tready]
+set_input_delay {*}$core -min 0.0 [get_ports rel_tready]
+
+# Status stream
+set status_out [get_ports {sts_tdata* sts_tvalid}]
+set_output_delay {*}$core -max 4.2 $status_out
+set_output_delay {*}$core -min 0.0 $status_out
+set_input_delay {*}$core -max 4.2 [get_ports sts_tready]
+set_input_delay {*}$core -min 0.0 [get_ports sts_tready]
+
+# AHB-Lite and interrupt
+set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_out [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_input_delay {*}$fabric -max 7.5 $ahb_in
+set_input_delay {*}$fabric -min 0.0 $ahb_in
+set_output_delay {*}$fabric -max 6.7 $ahb_out
+set_output_delay {*}$fabric -min 0.0 $ahb_out
+
+# Scan ports
+# Chains 0 to 6 run on clk and chain 7 on hclk. The tester side gets 40 % of the period.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
+
+# Resets
+# Each reset gets an input delay on its own clock only so that every input has one. Both are
+# asserted asynchronously and released through two-flop synchronizers, so the bound below
+# replaces the cycle and the release is not hold checked.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock hclk [get_ports hresetn]
+# One core period keeps the assertion prompt. hresetn also clears the AHB-Lite port flops
+# directly, and the bound is shorter than an hclk period, so a release that the bus makes just
+# after an hclk edge reaches those flops before the next one.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# The synchronizers take the release, so it has no hold requirement at the port.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# Clock domain crossings
+# The configuration and event handshakes hold their data stable from before the request until
+# the acknowledge, and every request goes through a two-flop synchronizer. Bounding each crossing
+# path to one core period lets data and request arrive within one cycle of the faster clock, well
+# inside the two cycles that the synchronizer adds. The clocks are asynchronous, so the bound
+# ignores their latencies.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# The captured edge of an asynchronous clock has no fixed phase, so hold is not checked across.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,99 @@
+# bch_decoder sign-off configuration
+include = "signoff/bch_decoder.limits.toml"
+design = "design.json"
+
+# About 36,000 cells and four SRAMs, with a 40 s testbench that gate simulation repeats.
+patience = 3
+
+[files]
+synth = "build/flow/synth/bch_decoder.v"
+def = "build/flow/final/bch_decoder.def"
+gds = "build/flow/final/bch_decoder.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets of our own
+# The specification budgets the functional ports in functional mode only. The scan ports get
+# 40 % of their clock period, and in shift every port keeps at least the channel budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# Sector buffers
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched by location after global placement, so scan_out is tied low in the RTL"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_cdc_config.request", "*u_cdc_config.acknowledge", "*u_cdc_event.request", "*u_cdc_event.acknowledge"]
+reason = "request and acknowledge of the configuration and event handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_cdc_config.hold", "*u_cdc_event.hold_*"]
+reason = "hold registers of the handshakes, loaded before the request rises and copied only on the synchronized request, so they are stable while they are read"
+
+# hresetn clears the AHB-Lite port flops directly so that the port answers in the first cycle
+# after reset. The synchronizer serves the rest of the register bank.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["*u_regs.phase_*", "*u_regs.hreadyout", "*u_regs.hresp", "*u_regs.hrdata"]
+modes = ["func"]
+reason = "AHB-Lite releases HRESETn just after a rising HCLK edge, and the constraints bound the path to one core period, which is shorter than an hclk period"
+
+# In shift the synchronizers are bypassed and both resets are held released, so they cross
+# nothing there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that uses it"
+
+# Power over the busy part of the sustained workload
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
