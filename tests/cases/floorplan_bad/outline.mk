@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 2000 1400
+export CORE_AREA = 9.60 7.56 1990.40 1392.24
