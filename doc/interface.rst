@@ -284,8 +284,11 @@ is received in full, decoded and released whatever the enable does meanwhile.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A read returns the register's value at the start of its data phase, so it includes a write
-  in the data phase just before it.
+- A read returns the register's value at the start of the cycle in which its data phase
+  completes, so it includes a write in the data phase just before it. Without wait states
+  that is the start of the data phase.
+- ``THRESHOLD`` written in the same cycle in which an event arrives: the event is compared with
+  the old threshold.
 - A counter written in the same ``hclk`` cycle in which a sector event updates it is cleared,
   and the event is then counted into it: it reads the event's increment afterwards.
 - ``IRQ_STATUS`` written with 1 in the same cycle in which an event sets that bit: the bit is set.
