@@ -65,8 +65,11 @@ byte 2,077 (counting from 0). The channel accepts up to one byte per cycle.
 - while the core is in reset, and until the channel enable has arrived from the fabric after it,
 - at the start of a sector (no byte of it accepted yet) while the channel is disabled in
   ``CTRL``, or while both halves of the channel's buffer still hold sectors,
-- on the byte that would end a sector (byte 2,077 or a byte with ``tlast``) while the previous
-  sector of the channel is still waiting for the solver.
+- on byte 2,077 of a sector while the previous sector of the channel is still waiting for the
+  solver. A byte with ``tlast`` before byte 2,077 ends a short sector, which is never decoded,
+  so it is accepted regardless.
+- after a short sector, until the zero words that fill its buffer half have been written
+  (at most 265 cycles).
 
 ``tready`` may be low or high while ``tvalid`` is low. A source must hold ``tdata`` and
 ``tlast`` stable while ``tvalid`` is high and ``tready`` low, as AXI4-Stream requires.
