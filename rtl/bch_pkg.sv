@@ -2,7 +2,8 @@
 package bch_pkg;
 
   // Chien parallelism, 4 to 16
-  localparam int CHIEN_PAR = 8;
+  // Set to 4 by the sizing rule: the placed count nearest 30,000 cells.
+  localparam int CHIEN_PAR = 4;
 
   // code
   localparam int GF_M = 15;

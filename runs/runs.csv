@@ -1,0 +1,8 @@
+run,rtl,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+sizing-p8,e1d10b8857b4,place,0.219,0.000,,,,848918,P = 8; 41364 placed cells
+sizing-p4,e1d10b8857b4,place,0.187,0.000,,,,815415,P = 4; 38999 placed cells
+cts-01,7579046c4dbb,cts,0.390,0.000,0.100,,,936506,gates moved to their registers; SRAM clocks 1.2 ns ahead; 1004 free flops on clk
+grt-01,12ef735ac0c6,grt,0.480,0.000,0.100,87,,941905,reserve 0.65/0.5/0.15/0.15; 134 tracks before repair; stopped ahead of detailed route
+grt-02,599ec0ffca40,grt,0.850,0.000,0.100,60,,935956,reserve 0.55/0.4/0.15/0.15; 105 tracks before repair; stopped
+grt-03,599ec0ffca40,grt,0.840,0.000,0.100,4,,935896,reserve 0.45/0.3/0.1/0.1; 5 tracks before repair; stopped
+route-01,599ec0ffca40,final,0.836,0.000,0.054,0,0,936239,reserve 0.4/0.25/0.05/0.05; extracted RC at slow and fast; GDS and views written
