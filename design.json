@@ -53,12 +53,24 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/beyond_t.hex"
     ],
-    "seconds": 40,
+    "seconds": 14,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=latency",
+      "+test=patterns",
+      "+test=locators",
+      "+test=backpressure",
+      "+test=uncorrectable",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=single",
+      "+test=random +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bch_model.py",

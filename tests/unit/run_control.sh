@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/ctrl/unit}
-cell_model=${CELL_MODEL:-$root/build/ctrl/sg13g2_slgcp_1.v}
+cell_model=${CELL_MODEL:-$root/tests/unit/cell_models.sv}
 rtl=${RTL:-$root/rtl}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL"

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/fabric/unit}
-cell_model=${CELL_MODEL:-$root/build/fabric/sg13g2_slgcp_1.v}
+cell_model=${CELL_MODEL:-$root/tests/unit/cell_models.sv}
 rtl=${RTL:-$root/rtl}
 status=0
 

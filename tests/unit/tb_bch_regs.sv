@@ -425,7 +425,7 @@ module tb_bch_regs;
     read_expect(12'h004, 32'h0000_0010);
     read_expect(12'h008, 32'h0);
     read_expect(12'h00c, 32'h0);
-    read_expect(12'h010, 32'h0004_1008);
+    read_expect(12'h010, 32'(CHIEN_PAR) | 32'h0004_1000);
     for (int n = 0; n < 12; n++) read_expect(12'(32 + 4 * n), 32'h0);
 
     // every register written and read back
@@ -436,7 +436,7 @@ module tb_bch_regs;
     write_word(12'h00c, 32'hffff_fffd);
     read_expect(12'h00c, 32'h5);
     write_word(12'h010, 32'hffff_ffff);
-    read_expect(12'h010, 32'h0004_1008);
+    read_expect(12'h010, 32'(CHIEN_PAR) | 32'h0004_1000);
     write_word(12'h014, 32'h1234_5678);
     read_expect(12'h014, 32'h0);
     write_word(12'h7fc, 32'h1234_5678);

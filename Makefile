@@ -1,0 +1,43 @@
+# Kwango-BCH decoder: model, testbench, layout and sign-off
+
+SHELL := bash
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include flow/flow.mk
+
+CONFIG := signoff/bch_decoder.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help test model-test cases bench mutants early signoff
+
+help:
+	@echo "make test          checks that continuous integration runs"
+	@echo "make model-test    reference model self-test"
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make bench         lock, design and testbench checks of the sign-off"
+	@echo "make place         synthesis, floorplan and placement"
+	@echo "make early         sign-off early check on the placed layout"
+	@echo "make signoff       every level to GDS and the whole sign-off"
+
+# Reference model
+model-test:
+	python3 model/test_bch_model.py
+
+cases:
+	python3 tests/gen_cases.py
+
+# Testbench and mutants
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# Constraints and taps on the placed layout
+early: $(PLACE_STAMP)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Continuous integration
+test: model-test bench mutants place check-floorplan check-floorplan-bad eqcheck early
