@@ -47,11 +47,29 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS_REPORT = $(FLOW_ROOT)/$(FLOW_BUILD)/orfs/reports/ihp-sg13g2/bch_decoder/base/scan_chains.rpt
 
 # Clock tree
+# Leaves of at most 8 sinks, since the kit's fanout limit of 8 binds clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_gates.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+export CLOCK_REPORT_TCL = $(FLOW_ROOT)/flow/clock_report.tcl
 
-# Repair
+# Repair after the tree
+# The stock repair in the tree step would run before the port budgets follow the tree, so
+# post_cts.tcl reads the constraints again and repairs there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_PATH = $(abspath $(FLOW_ROOT)/$(FLOW_SDC))
 export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_gate.tcl
+export ROUTE_SETUP_LIMIT = -0.1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # Finishing
 # Decap cells are left out because they break rule M1.b.

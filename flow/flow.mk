@@ -92,3 +92,83 @@ check-floorplan: $(PLACE_STAMP)
 # The check must reject a layout that breaks every target
 check-floorplan-bad:
 	! $(call check_floorplan,tests/cases/floorplan_bad)
+
+# Clock tree, routing, GDS and the hand-off views
+#
+# The same content hashes go on past placement. The views are written from
+# the final database, one corner to a session.
+
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/clock_gates.tcl flow/post_cts.tcl flow/clock_report.tcl)
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/route_gate.tcl)
+FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_image.tcl)
+VIEWS_HASH := $(call stage_hash,$(FINAL_HASH),flow/handoff.tcl flow/timing_view.tcl constraints/func.sdc)
+
+CTS_STAMP = $(STAMPS)/cts-$(CTS_HASH)
+ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_HASH)
+FINAL_STAMP = $(STAMPS)/final-$(FINAL_HASH)
+VIEWS_STAMP = $(STAMPS)/views-$(VIEWS_HASH)
+FINAL_DIR = $(FLOW_BUILD)/final
+VIEWS_DIR = $(FLOW_BUILD)/views
+
+$(call stamp_if,$(CTS_STAMP),$(ORFS_RESULTS)/4_cts.odb)
+$(call stamp_if,$(ROUTE_STAMP),$(ORFS_RESULTS)/5_route.odb)
+$(call stamp_if,$(FINAL_STAMP),$(FINAL_DIR)/$(DESIGN_NAME).gds)
+$(call stamp_if,$(VIEWS_STAMP),$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib)
+
+.PHONY: cts route final views
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+views: $(VIEWS_STAMP)
+
+# Clock gates, tree, and timing repair on the tree
+$(CTS_STAMP): | $(PLACE_STAMP)
+	$(call run_layout_flow,do-cts)
+	mkdir -p $(FLOW_BUILD)/cts
+	cp $(ORFS_REPORTS)/4_clock_gates.rpt $(ORFS_REPORTS)/4_clock_tree_built.rpt \
+	  $(ORFS_REPORTS)/4_clock_tree.rpt $(ORFS_REPORTS)/4_cts_timing.rpt \
+	  $(ORFS_REPORTS)/4_cts_setup_paths.rpt $(ORFS_REPORTS)/4_cts_hold_paths.rpt $(FLOW_BUILD)/cts/
+	cat $(FLOW_BUILD)/cts/4_cts_timing.rpt
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/cts-* && touch $@
+
+# Global route, antenna repair, detailed route and fill
+# route_gate.tcl stops the stage ahead of detailed routing on any overflow.
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	$(call run_layout_flow,do-route)
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/route-* && touch $@
+
+# Final database, DEF, netlist, SPEF and GDS, and a picture
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	$(call run_layout_flow,do-finish do-gds)
+	mkdir -p $(FINAL_DIR)
+	for suffix in odb def v sdc spef gds; do \
+	  cp $(ORFS_RESULTS)/6_final.$$suffix $(FINAL_DIR)/$(DESIGN_NAME).$$suffix || exit 1; \
+	done
+	FLOW_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) FLOW_IMAGE=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).png) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/final_image.tcl > $(FINAL_DIR)/image.log 2>&1
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/final-* && touch $@
+
+# Hand-off views
+# The timing views read the constraints without their driving cells, which
+# would otherwise be counted into every arc of the model.
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+
+$(VIEWS_STAMP): | $(FINAL_STAMP)
+	mkdir -p $(VIEWS_DIR)
+	FLOW_DB=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).odb) FLOW_SPEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).spef) \
+	  VIEW_LIBS="$(VIEW_LIBS_slow)" FLOW_OUT=$(abspath $(VIEWS_DIR)) DESIGN_NAME=$(DESIGN_NAME) \
+	  FUNC_SDC=$(abspath constraints/func.sdc) \
+	  $(call run_layout_script,flow/handoff.tcl,$(VIEWS_DIR)/handoff.log)
+	cp $(FINAL_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).v
+	awk '/^set_driving_cell/ {skip = 1} !skip {print} {if (!/\\$$/) skip = 0}' \
+	  $(VIEWS_DIR)/$(DESIGN_NAME).sdc > $(VIEWS_DIR)/timing_model.sdc
+	FLOW_DB=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).odb) FLOW_OUT=$(abspath $(VIEWS_DIR)) \
+	  VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DESIGN_NAME=$(DESIGN_NAME) $(call run_layout_script,flow/timing_view.tcl,$(VIEWS_DIR)/timing_view_slow.log)
+	FLOW_DB=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).odb) FLOW_OUT=$(abspath $(VIEWS_DIR)) \
+	  VIEW_CORNER=fast VIEW_LIBS="$(VIEW_LIBS_fast)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  DESIGN_NAME=$(DESIGN_NAME) $(call run_layout_script,flow/timing_view.tcl,$(VIEWS_DIR)/timing_view_fast.log)
+	mkdir -p $(STAMPS) && rm -f $(STAMPS)/views-* && touch $@

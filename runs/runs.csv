@@ -6,3 +6,5 @@ grt-01,12ef735ac0c6,grt,0.480,0.000,0.100,87,,941905,reserve 0.65/0.5/0.15/0.15;
 grt-02,599ec0ffca40,grt,0.850,0.000,0.100,60,,935956,reserve 0.55/0.4/0.15/0.15; 105 tracks before repair; stopped
 grt-03,599ec0ffca40,grt,0.840,0.000,0.100,4,,935896,reserve 0.45/0.3/0.1/0.1; 5 tracks before repair; stopped
 route-01,599ec0ffca40,final,0.836,0.000,0.054,0,0,936239,reserve 0.4/0.25/0.05/0.05; extracted RC at slow and fast; GDS and views written
+route-02a,bef378e26dd8,final,0.790,0.000,0.071,0,0,903355,P = 4; reserve 0.4/0.25/0.05/0.05; routed clean
+route-02b,bef378e26dd8,final,0.524,0.000,0.069,0,0,896424,P = 4; reserve of fastroute.tcl; hand-off layout and views
