@@ -344,7 +344,9 @@ were not received. A release cut by the reset is not completed: the receiver see
 A fabric reset (``hresetn`` low) alone:
 
 - returns every register to its reset value and clears the counters,
-- drops the events of sectors released while it is asserted,
+- drops the events of sectors whose status word is accepted while it is asserted or on the
+  first two ``clk`` edges after it is released, because the event request flop of the core
+  leaves reset through a two-flop synchronizer on ``clk``,
 - lets the core finish the sectors that it has accepted. The reset values of ``CTRL`` reach the
   core within 12 ``hclk`` cycles plus 4 ``clk`` cycles of the release, at sector boundaries.
 
