@@ -4,7 +4,9 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 include tools/flow.mk
+include tools/sim.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -19,6 +21,9 @@ help:
 	@echo "make bench         lock, design and testbench checks of the sign-off"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make early         sign-off early check on the placed layout"
+	@echo "make xcheck        four-state check that no control output is unknown after reset"
+	@echo "make scan-shift    shift a pattern through every scan chain of the routed netlist"
+	@echo "make idle-power    idle against busy standard-cell power on the routed netlist"
 	@echo "make signoff       every level to GDS and the whole sign-off"
 
 # Reference model

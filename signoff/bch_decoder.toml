@@ -53,6 +53,17 @@ name = "hresetn"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
+# Inputs and outputs that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["sts_tdata[7]", "sts_tdata[10]", "sts_tdata[11]", "sts_tdata[12]", "sts_tdata[13]", "sts_tdata[14]", "sts_tdata[15]"]
+reason = "reserved bits of the status word, which read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word transfers are served, so the byte address is ignored; NONSEQ and SEQ start a transfer alike; no register holds a bit above 4, and a write to a counter clears it whatever the data"
+
 # Sector buffers
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,41 @@
+# Scan shift and idle power on the layout's netlists
+
+DESIGN_NAME ?= bch_decoder
+FLOW_BUILD ?= build/flow
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).v
+SCAN_REPORT ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/scan_chains.rpt
+POWER_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).v
+POWER_SDC ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).sdc
+POWER_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).spef
+POWER_BUILD ?= build/power
+
+.PHONY: scan-shift scan-shift-broken idle-power idle-power-bad
+
+scan-shift:
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT)
+
+# A copy with scan_in[2] and scan_in[6] exchanged must fail on exactly those two chains
+scan-shift-broken:
+	mkdir -p build/scan
+	! python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	  --swap-inputs 2 6 > build/scan/swap.log 2>&1
+	cat build/scan/swap.log
+	grep -q '^chain 2 .*: fail' build/scan/swap.log
+	grep -q '^chain 6 .*: fail' build/scan/swap.log
+	grep -q '^scan: 6 passed, 2 failed$$' build/scan/swap.log
+
+idle-power:
+	python3 scripts/idle_power.py $(POWER_NETLIST) --sdc $(POWER_SDC) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(POWER_BUILD)
+
+# The busy window given as the idle one must fail the ratio
+idle-power-bad:
+	mkdir -p $(POWER_BUILD)/bad
+	python3 -c 'import sys, re; f = dict(re.findall(r"^FIGURE (busy_\w+) (\d+)$$", open(sys.argv[1]).read(), re.M)); \
+	  print(f["busy_start_ns"], f["busy_end_ns"], f["busy_start_ns"], f["busy_end_ns"])' \
+	  $(POWER_BUILD)/workload.log > $(POWER_BUILD)/bad/windows
+	! python3 scripts/idle_power.py $(POWER_NETLIST) --sdc $(POWER_SDC) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(POWER_BUILD)/bad --obj $(POWER_BUILD)/obj \
+	  --windows $$(cat $(POWER_BUILD)/bad/windows) > $(POWER_BUILD)/bad/power.log 2>&1
+	cat $(POWER_BUILD)/bad/power.log
+	grep -q '^idle_power: idle power is 100.00 % of busy power$$' $(POWER_BUILD)/bad/power.log
