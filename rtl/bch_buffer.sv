@@ -2,6 +2,7 @@
 // arbiter and the state of each half. Writes from the syndrome unit win the port, then
 // correction, then release. Every SRAM input is registered at the macro and the read data is
 // captured at its pins, so a read granted in cycle k shows rd_valid_* and rd_data in cycle k+3.
+// The control flops run on a unit clock that stops while no request, event or read is pending.
 module bch_buffer
   import bch_pkg::*;
 (
@@ -57,6 +58,11 @@ module bch_buffer
   logic       framing [2];
   logic       write_window;
 
+  logic       busy;
+  logic       wake;
+  logic       unit_enable;
+  logic       unit_clk;
+
   logic        memory_enable;
   logic        memory_write;
   logic        memory_read;
@@ -70,6 +76,26 @@ module bch_buffer
   logic        pending_rel;
   logic        pending_read;
   logic        capture_clk;
+
+  // unit clock
+  assign wake = fill_start | wr_valid | sector_end | cor_req | cor_done | rel_req | head_done;
+  assign unit_enable = busy | wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // access or read data in flight
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= wr_valid | cor_req | rel_req | memory_enable | pending_read;
+    end
+  end
 
   // half states
   always_comb begin
@@ -94,7 +120,7 @@ module bch_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state[0] <= HALF_FREE;
       state[1] <= HALF_FREE;
@@ -116,7 +142,7 @@ module bch_buffer
   end
 
   // verdicts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int h = 0; h < 2; h++) begin
         count[h] <= '0;
@@ -149,7 +175,7 @@ module bch_buffer
   assign rel_gnt = rel_req & !wr_valid & !cor_req;
 
   // SRAM input registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
@@ -203,7 +229,7 @@ module bch_buffer
   );
 
   // read capture at the macro pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_cor <= 1'b0;
       pending_rel <= 1'b0;

@@ -5,6 +5,7 @@
 // used alternately and held until the correction unit frees them. Every result takes a list, even
 // one with L > 16 that skips the search, so the correction unit frees each list it is given.
 // Entries that lie wholly in the parity (bit index 16384 and up) are counted but not stored.
+// The control flops sit behind a unit clock gate, which stops them while no list is in use.
 module bch_chien
   import bch_pkg::*;
 (
@@ -57,6 +58,13 @@ module bch_chien
   logic        list_uncorrectable [2];
   logic        next_list;
   logic        out_list;
+  logic        lists_in_use;
+
+  // unit clock
+  logic busy;
+  logic wake;
+  logic unit_enable;
+  logic unit_clk;
 
   // staging register
   logic       stage_valid;
@@ -121,7 +129,7 @@ module bch_chien
   assign launch_search = launch_ready && stage_degree <= 6'(T_CORR) && !front_step;
   assign launch_skip = launch_ready && stage_degree > 6'(T_CORR);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else if (stage_load) begin
@@ -166,7 +174,7 @@ module bch_chien
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_valid <= 1'b0;
       front_last <= 1'b0;
@@ -235,7 +243,9 @@ module bch_chien
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stage fields load only from a valid stage. They hold once the pipeline drains, which
+  // lets the unit clock stop.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_valid <= 1'b0;
       column_last <= 1'b0;
@@ -244,10 +254,12 @@ module bch_chien
       column_base <= '0;
     end else begin
       column_valid <= front_live;
-      column_last <= front_last;
-      column_first <= front_first;
-      column_list <= front_list;
-      column_base <= front_base;
+      if (front_valid) begin
+        column_last <= front_last;
+        column_first <= front_first;
+        column_list <= front_list;
+        column_base <= front_base;
+      end
     end
   end
 
@@ -271,7 +283,7 @@ module bch_chien
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask <= '0;
       mask_valid <= 1'b0;
@@ -280,12 +292,14 @@ module bch_chien
       mask_list <= 1'b0;
       mask_base <= '0;
     end else begin
-      mask <= root_found;
       mask_valid <= column_valid && list_state[column_list] == LIST_SEARCH;
-      mask_last <= column_last;
-      mask_first <= column_first;
-      mask_list <= column_list;
-      mask_base <= column_base;
+      if (column_valid) begin
+        mask <= root_found;
+        mask_last <= column_last;
+        mask_first <= column_first;
+        mask_list <= column_list;
+        mask_base <= column_base;
+      end
     end
   end
 
@@ -316,7 +330,7 @@ module bch_chien
   assign entries_next = entry_index + 5'(store);
   assign search_done = mask_live && (mask_last || count_next >= list_degree[mask_list]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       entries <= '0;
@@ -358,11 +372,15 @@ module bch_chien
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The list read holds while every list is free, because the unit clock stops then. The
+  // correction unit reads only the list that it holds.
+  assign lists_in_use = list_state[0] != LIST_FREE || list_state[1] != LIST_FREE;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_bit <= '0;
       rd_mask <= '0;
-    end else begin
+    end else if (lists_in_use) begin
       rd_bit <= entry_bit[rd_list][rd_index];
       rd_mask <= entry_mask[rd_list][rd_index];
     end
@@ -373,7 +391,7 @@ module bch_chien
 
   assign result_accept = res_valid && res_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_list <= 1'b0;
       out_list <= 1'b0;
@@ -432,5 +450,31 @@ module bch_chien
   assign res_uncorrectable = list_uncorrectable[out_list];
   assign res_channel = list_channel[out_list];
   assign res_half = list_half[out_list];
+
+  // unit clock gate
+  assign wake = loc_valid;
+  assign unit_enable = busy || wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // busy follows the activity one cycle late. That still covers every change, because the
+  // array can only be active in a cycle that follows an active or woken one.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= wake
+              || stage_valid
+              || front_valid
+              || column_valid
+              || mask_valid
+              || lists_in_use;
+    end
+  end
 
 endmodule

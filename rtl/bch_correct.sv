@@ -2,6 +2,7 @@
 // come in increasing bit order, are merged into one 64-bit mask per SRAM word, and each word is
 // read, flipped and written back once, with up to two words in flight. Parity bits are only
 // counted, and nothing is written for an uncorrectable sector.
+// The control flops sit behind a unit clock gate, which stops them between jobs.
 module bch_correct
   import bch_pkg::*;
 (
@@ -70,6 +71,12 @@ module bch_correct
   logic [1:0]  job_channel;
   logic        job_half;
 
+  // unit clock
+  logic        busy;
+  logic        wake;
+  logic        unit_enable;
+  logic        unit_clk;
+
   logic [4:0]  expect_index;
   logic [4:0]  read_index;
   logic [4:0]  entry_index;
@@ -115,7 +122,7 @@ module bch_correct
   // job
   assign res_ready = state == CORRECT_IDLE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CORRECT_IDLE;
       job_list <= 1'b0;
@@ -154,7 +161,7 @@ module bch_correct
   end
 
   // verdict
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cor_done <= '0;
       cor_half <= 1'b0;
@@ -185,7 +192,7 @@ module bch_correct
   assign entry_here = entry_valid & (entry_index == expect_index);
   assign expect_next = expect_index + 5'(consume);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_index <= '0;
       read_index <= '0;
@@ -299,7 +306,7 @@ module bch_correct
   assign data_slot = tag_slot[2];
   assign data_taken = data_here & (!write_pending | write_granted);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
       tag_slot <= '0;
@@ -353,7 +360,7 @@ module bch_correct
   end
 
   // wide registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_clock_on <= 1'b0;
     end else begin
@@ -383,6 +390,29 @@ module bch_correct
       if (data_taken) begin
         cor_wdata <= rd_data[job_channel] ^ slot_mask[data_slot];
       end
+    end
+  end
+
+  // unit clock gate
+  assign wake = res_valid;
+  assign unit_enable = busy || wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // busy follows the activity one cycle late. That still covers every change, because the
+  // unit can only be active in a cycle that follows an active or woken one.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= wake
+              || state != CORRECT_IDLE
+              || list_free != '0;
     end
   end
 

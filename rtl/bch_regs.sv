@@ -3,6 +3,7 @@
 // the synchronized hrst_n, and a data phase waits with hreadyout low while the registers are
 // still in reset. hrdata is loaded at the end of the address phase from the next state of
 // the registers, so a read sees a write or an event of the cycle before its data phase.
+// The control registers and irq sit on a unit clock that runs only for a write or an event.
 module bch_regs
   import bch_pkg::*;
 (
@@ -74,6 +75,11 @@ module bch_regs
   logic [CHANNELS-1:0] clear_sectors;
   logic [CHANNELS-1:0] clear_corrected;
   logic [CHANNELS-1:0] clear_uncorrectable;
+  logic        busy;
+  logic        wake;
+  logic        unit_enable;
+  logic        unit_clk;
+
   logic        counter_load;
   logic        counter_clk;
 
@@ -170,8 +176,30 @@ module bch_regs
     end
   end
 
+  // unit clock
+
+  // The port flops stay on hclk, because a transfer must be taken in the first cycle after
+  // hresetn rises. Busy holds the clock for one more cycle so that irq can follow.
+  assign wake = write_done | fab_evt_valid;
+  assign unit_enable = busy | wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(hclk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= wake;
+    end
+  end
+
   // control registers
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  always_ff @(posedge unit_clk or negedge hrst_n) begin
     if (!hrst_n) begin
       ctrl <= 4'hf;
       threshold <= 5'd16;
@@ -185,7 +213,7 @@ module bch_regs
     end
   end
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  always_ff @(posedge unit_clk or negedge hrst_n) begin
     if (!hrst_n) begin
       irq <= 1'b0;
     end else begin

@@ -2,6 +2,7 @@
 // status word. Channels whose oldest sector is ready are served in round-robin order. Reads
 // are issued against the credit of an 8-word FIFO, so every read in flight has a place when
 // the receiver stalls, and the stream leaves through a 2-entry skid buffer on rel_tready.
+// The control flops run on a unit clock that stops in the idle state until a head is ready.
 module bch_release
   import bch_pkg::*;
 (
@@ -47,6 +48,8 @@ module bch_release
   release_t    state_next;
   logic        active;
   logic        data_clk;
+  logic        unit_enable;
+  logic        unit_clk;
 
   logic [1:0]  last_channel;
   logic        found;
@@ -126,8 +129,21 @@ module bch_release
     endcase
   end
 
+  // unit clock
+
+  // Only a ready head can move a flop in the idle state, because that state follows the
+  // status word and no read is in flight by then.
+  assign unit_enable = active | (|head_ready);
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
   // The gap gives the buffer one cycle to free the half before the next choice.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE_IDLE;
       active <= 1'b0;
@@ -178,7 +194,7 @@ module bch_release
   assign credit_next = credit - 4'(granted) + 4'(pop);
   assign request_next = (state_next == RELEASE_DATA) & (issued_next != 9'd256) & (credit_next != 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       rel_req <= '0;
@@ -214,7 +230,7 @@ module bch_release
 
   // Read data lands exactly three cycles after the grant, so the entry it will fill is
   // known a cycle ahead and each entry gets its own clock gate instead of a load mux.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       granted_delay <= '0;
       reserve_pointer <= '0;
@@ -250,7 +266,7 @@ module bch_release
     assign fifo[e] = entry;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -277,7 +293,7 @@ module bch_release
   // skid buffer
   assign out_free = !rel_tvalid | rel_tready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       rel_tvalid <= 1'b0;
       rel_tlast <= 1'b0;

@@ -4,6 +4,7 @@
 // multipliers. An iteration is a delta phase (six cycles, three multipliers per context, so both
 // contexts can run one together) and an update phase (six cycles, all six multipliers), and the
 // last update writes sigma into a 2-entry locator queue while the rings return to their start.
+// The control flops sit behind a unit clock gate, which stops them while the solver is empty.
 module bch_solver
   import bch_pkg::*;
 (
@@ -49,6 +50,12 @@ module bch_solver
   logic           half [2];
   logic           priority_context;
 
+  // unit clock
+  logic busy;
+  logic wake;
+  logic unit_enable;
+  logic unit_clk;
+
   // ring heads of each context
   logic [1:0][LANES-1:0][GF_M-1:0] sigma_head;
   logic [1:0][LANES-1:0][GF_M-1:0] previous_head;
@@ -89,7 +96,7 @@ module bch_solver
 
   // The syndrome unit clears syn_pending on the edge of the fourth shift. One idle cycle
   // after each transfer keeps the next pick clear of that edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_busy <= 1'b0;
       load_gap <= 1'b0;
@@ -246,7 +253,7 @@ module bch_solver
     new_window[2] = update_window_head[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_previous[0] <= '0;
       carry_previous[1] <= '0;
@@ -282,7 +289,7 @@ module bch_solver
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_context <= 1'b0;
       for (int c = 0; c < 2; c++) begin
@@ -577,7 +584,7 @@ module bch_solver
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= 1'b0;
       queue_read <= 1'b0;
@@ -616,5 +623,31 @@ module bch_solver
   assign loc_degree = {1'b0, queue_degree[queue_read]};
   assign loc_channel = queue_channel[queue_read];
   assign loc_half = queue_half[queue_read];
+
+  // unit clock gate
+  assign wake = syn_pending != '0;
+  assign unit_enable = busy || wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // busy follows the activity one cycle late. That still covers every change, because the
+  // solver can only be active in a cycle that follows an active or woken one.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= wake
+              || load_busy
+              || load_gap
+              || state[0] != CONTEXT_IDLE
+              || state[1] != CONTEXT_IDLE
+              || queue_valid != '0;
+    end
+  end
 
 endmodule

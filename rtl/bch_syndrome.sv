@@ -2,7 +2,8 @@
 // remainder registers by the minimal polynomials of alpha, alpha^3 ... alpha^31, eight bits a
 // cycle, while the data bytes are packed into 64-bit words for the buffer. After the last byte
 // the remainders are mapped to S_j = rem_j(alpha^j) for the solver, which reads them in four
-// 60-bit chunks. A short sector is completed with zero words.
+// 60-bit chunks. A short sector is completed with zero words. The control flops run on a unit
+// clock that stops while no byte, tail word or result step is in progress.
 module bch_syndrome
   import bch_pkg::*;
 (
@@ -70,6 +71,11 @@ module bch_syndrome
     end
     return rows;
   endfunction
+
+  logic        busy;
+  logic        wake;
+  logic        unit_enable;
+  logic        unit_clk;
 
   logic        transfer;
   logic        end_now;
@@ -162,7 +168,31 @@ module bch_syndrome
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // unit clock
+
+  // A ready flop that differs from its next value wakes the unit, because enable and
+  // half_free can change while the unit is idle.
+  assign wake = transfer | syn_shift | (tready_next != s_tready);
+  assign unit_enable = busy | wake;
+
+  bch_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_enable),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  // byte, sector end or tail in flight
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= transfer | in_valid | final_valid | (tail_state != TAIL_IDLE);
+    end
+  end
+
+  // ready and byte count
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_tready <= 1'b0;
       byte_count <= '0;
@@ -191,7 +221,7 @@ module bch_syndrome
   end
 
   // input register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_data <= '0;
@@ -259,7 +289,7 @@ module bch_syndrome
 
   // Bytes shift in at the top, so the first byte of a word lands in [7:0] after eight steps.
   // A short sector shifts zeros in until its last word is full.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_clock_on <= 1'b0;
     end else begin
@@ -282,7 +312,7 @@ module bch_syndrome
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_write <= 1'b0;
       word_addr <= '0;
@@ -327,7 +357,7 @@ module bch_syndrome
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_state <= TAIL_IDLE;
       align_lane <= '0;
@@ -360,7 +390,7 @@ module bch_syndrome
   assign wr_data = pad_active ? 64'd0 : word_data;
 
   // end of sector
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
       final_framing <= 1'b0;
@@ -383,7 +413,7 @@ module bch_syndrome
   // a short sector lets the next one start only once its own end has been issued
   assign short_done = (final_valid & final_short & !final_tail) | tail_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sector_end <= 1'b0;
       sector_half <= 1'b0;
@@ -412,7 +442,7 @@ module bch_syndrome
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       syn_pending <= 1'b0;
       syn_half <= 1'b0;

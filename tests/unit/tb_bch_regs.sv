@@ -33,7 +33,7 @@ module tb_bch_regs;
   logic        hresetn = 1'b1;
   logic        hrst_n;
   logic        scan_en = 1'b0;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
   logic [1:0]  htrans = 2'b00;
@@ -413,8 +413,12 @@ module tb_bch_regs;
     logic [31:0] result;
     bit response;
 
+    // The first reset passes the synchronizer in test mode, so that hrst_n falls in
+    // simulation and resets the registers behind the gated clock.
     #1;
     hresetn = 0;
+    #1;
+    test_mode = 0;
     #(40000);
     @(negedge hclk);
     hresetn = 1;

@@ -122,6 +122,9 @@ module tb_syndrome;
   end
 
   // solver model: late, then four chunks
+
+  // The model samples and drives one time unit after each edge, as a flop would, because the
+  // unit flops sit on a gated clock that fires after the edge of clk in simulation.
   int wait_cycles;
   int chunk;
   int sector_of_syndrome;
@@ -131,11 +134,13 @@ module tb_syndrome;
     @(posedge rst_n);
     forever begin
       @(posedge clk);
+      #1;
       if (syn_pending) begin
         // find the next sector that needs the solver
         while ((expect_words[sector_of_syndrome * 273][1:0] != 2'b00)) sector_of_syndrome++;
         wait_cycles = $urandom % 3000;
         repeat (wait_cycles) @(posedge clk);
+        #1;
         for (chunk = 0; chunk < 4; chunk++) begin
           for (int m = 0; m < 4; m++) begin
             if (syn_chunk[15*m+:15] !== expect_words[sector_of_syndrome * 273 + 1 + 4*chunk + m][14:0]) begin
@@ -145,9 +150,10 @@ module tb_syndrome;
               errors++;
             end
           end
-          syn_shift <= 1'b1;
+          syn_shift = 1'b1;
           @(posedge clk);
-          syn_shift <= 1'b0;
+          #1;
+          syn_shift = 1'b0;
         end
         syndrome_sectors++;
         sector_of_syndrome++;
