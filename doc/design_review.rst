@@ -24,7 +24,7 @@ and the specification carries the fix for each of them.
      - serious
      - Update by alpha^(kP) and columns by alpha^(kp), so column p in cycle c tests position
        16,623 - Pc - p.
-     - ``+test=single_errors``, one error at x^16623, x^16622, x^16615, x^300, x^240 (the last
+     - ``+test=patterns``, one error at x^16623, x^16622, x^16615, x^300, x^240 (the last
        data bit) and x^0, against the model.
    * - DR-2
      - Two list entries in one SRAM word lost a correction. Errors in data bytes 8 and 9 gave
@@ -34,7 +34,7 @@ and the specification carries the fix for each of them.
      - serious
      - The entries of one word are merged into one 64-bit mask before the read, so each word is
        read and written once.
-     - ``+test=word_merge`` (errors in adjacent bytes of one word, and in all 8 bytes of one
+     - ``+test=patterns`` (errors in adjacent bytes of one word, and in all 8 bytes of one
        word) and ``+test=workload``, bit for bit against the model.
    * - DR-3
      - A 2-entry skid buffer could not absorb the release read pipeline. With 4 cycles from
@@ -44,7 +44,7 @@ and the specification carries the fix for each of them.
      - serious
      - Release reads are issued against the credit of an 8-word output FIFO behind the capture
        registers.
-     - ``+test=release_backpressure``, with ``rel_tready`` low for 1 cycle, for 100 cycles and
+     - ``+test=backpressure``, with ``rel_tready`` low for 1 cycle, for 100 cycles and
        half of the time at random, while the same channel is corrected and receiving. It also
        times a clean sector's release with ``rel_tready`` high.
    * - DR-4
@@ -53,14 +53,14 @@ and the specification carries the fix for each of them.
        byte. The plan stated neither.
      - minor
      - Both figures are stated, so no test expects 2,100 or 300 cycles in these cases.
-     - ``+test=single_channel``, with every sector in error, and with corrected and clean
+     - ``+test=single``, with every sector in error, and with corrected and clean
        sectors alternating.
    * - DR-5
      - ``rel_tdata`` carried the first byte of a beat in bits [63:56], against byte 0 in [7:0]
        in AXI4-Stream.
      - minor
      - The SRAM word and the beat both carry the first byte in bits [7:0].
-     - ``+test=single_errors``, whose sectors carry data bytes equal to their index modulo 256,
+     - ``+test=patterns``, whose sectors carry data bytes equal to their index modulo 256,
        with beat 0 checked lane by lane.
    * - DR-6
      - An error list was reused before its correction had ended. Full search k ends at T, and
@@ -69,7 +69,7 @@ and the specification carries the fix for each of them.
        read. Sector k was released with 9 wrong flips and a count of 16.
      - serious
      - A list is freed only when its correction ends, and a search waits for a free list.
-     - ``+test=list_reuse``, three locators back to back (16 spread errors, one error in byte 0,
+     - ``+test=locators``, three locators back to back (16 spread errors, one error in byte 0,
        16 errors in bytes 0 to 15), with the first sector compared with the model.
    * - DR-7
      - The AHB-Lite port accepted a transfer while the register bank was still in reset. With
@@ -78,7 +78,7 @@ and the specification carries the fix for each of them.
      - serious
      - The port's own flops take ``hresetn`` directly, and in a data phase ``ahb_hreadyout``
        stays low until the bank has left reset.
-     - ``+test=ahb_after_reset``, a write and its read-back starting in each of the ``hclk``
+     - ``+test=fabric_reset``, a write and its read-back starting in each of the ``hclk``
        cycles 1, 2 and 3 after ``hresetn`` rises.
    * - DR-8
      - The event crossing lost or replayed events across a reset of one domain. A core reset
@@ -88,8 +88,9 @@ and the specification carries the fix for each of them.
      - An event is raised after its status word is accepted. The core-side request flop is
        reset by the synchronized fabric reset and not by ``rst_n``. Events that arrive during a
        fabric reset are dropped.
-     - ``+test=resets``, with ``rst_n`` asserted one core cycle after a status word is accepted,
-       and ``hresetn`` held low across three releases. Counters and ``IRQ_STATUS`` are compared
+     - ``+test=core_reset``, with ``rst_n`` asserted one core cycle after a status word is
+       accepted, and ``+test=fabric_reset``, with ``hresetn`` held low across three releases and
+       status words accepted on the first three ``clk`` edges after it rises. Counters and ``IRQ_STATUS`` are compared
        with the model.
    * - DR-9
      - A core reset in mid-sector turned the tail of the sector into a new short sector, which
@@ -99,7 +100,7 @@ and the specification carries the fix for each of them.
      - The channel sources and stream receivers share the core reset. A tail delivered across a
        core reset is a framing-error sector, released flagged with zeros for the words not
        received.
-     - ``+test=resets``, a core reset alone in mid-traffic with the stream drivers not reset,
+     - ``+test=core_reset``, a core reset alone in mid-traffic with the stream drivers not reset,
        once during input and once during release.
    * - DR-10
      - The cell estimate was low. The registers that the plan names come to about 7,100 flops,

@@ -753,44 +753,51 @@ Clock gating and idle power
 ---------------------------
 
 With all channels idle and no sector in flight, standard-cell power must be at most 15 % of its
-figure in the sustained workload, and the clock tree counts in both. At 120 MHz the tree is most
-of the idle power, so we stop it close to the root. Every clock gate is the kit's
-``sg13g2_slgcp_1`` behind ``bch_clock_gate``, with its test enable on ``scan_en``. The gated
-groups are each syndrome unit's remainder and result registers, each SRAM clock, the solver
-contexts, the Chien staging and coefficient registers, the error lists, the output FIFO and the
-fabric counter writes. The control flops (state machines, valid bits, running counters) stay on
-the free clock, about 150 of them.
+figure in the sustained workload, and the clock tree counts in both. At 120 MHz the clock tree
+and the flops' clock pins are most of the idle power, so almost every flop sits behind a clock
+gate that is off when its unit has nothing to do. Every gate is the kit's ``sg13g2_slgcp_1``
+behind ``bch_clock_gate``, with its test enable on ``scan_en``.
 
-Each gate enable comes from a flop, and the gate's latch samples it while the clock is low, so it
-controls the next rising edge. Since the gates sit near the root and the enable flops at the
-leaves, the enable path loses the leaf insertion delay, about 1 ns (estimate). The gating check
-still has several nanoseconds of slack.
+There are two kinds of gate. Data gates stop wide registers between their loads: each syndrome
+unit's remainder and result registers, each SRAM clock, the solver contexts, the Chien staging
+and coefficient registers, the error list entries, the output FIFO and the fabric counters. One
+unit gate in every unit stops its control flops (state machines, valid bits, counters and
+pointers). Its enable is the unit's own ``busy`` flop, which is set while any of its flops may
+still change, or a wake term from the unit's inputs, as the table gives. The wake terms are
+combinational and come from other units' flops or from ports. The gate's latch samples the
+enable while the clock is low, so it acts on the next rising edge and the wake term has most of
+a cycle.
 
-The estimate below uses the typical library. A scan flop draws about 22 fJ a cycle at its clock
-pin, plus about 4 fJ to charge the pin (3 fF at 1.2 V) and about as much again in the tree's
-leaves, about 35 fJ in all.
-
-.. list-table:: Idle power estimate at 120 MHz
+.. list-table:: Unit gates
    :header-rows: 1
 
-   * - Window
-     - Clocked flops
-     - Energy per cycle
-     - Power
-   * - busy (workload)
-     - about 1,500 (Chien loop, one syndrome unit on average, solver and release part of the time, control)
-     - 53 pJ clock, 45 pJ Chien columns, 20 pJ elsewhere, about 120 pJ
-     - about 14 mW
-   * - idle
-     - about 150 control flops, about 40 gates and the trunk
-     - about 10 pJ
-     - about 1.2 mW
+   * - Unit
+     - Wake term
+   * - syndrome unit
+     - a byte transfer, a syndrome shift from the solver, or a change of the channel's ``tready``
+   * - buffer
+     - any request from the syndrome unit, the correction unit or the release unit
+   * - solver
+     - a channel's syndrome set waiting
+   * - Chien array
+     - a locator waiting
+   * - correction
+     - a search result waiting
+   * - release
+     - a channel whose oldest sector is ready
+   * - registers (``hclk``)
+     - a write in its data phase, or a sector event
 
-The ratio comes to about 8 % (estimate). Every further 100 free-running flops add about
-0.4 mW, about 3 points. We keep the free-running flops near 150 and treat 250 as the ceiling,
-which leaves room for a busy figure below our estimate. The figures come from the workload run's
-busy and idle windows on the final netlist.
+A gate is safe when every flop behind it keeps its value whenever the enable is low. The unit
+gates were checked so by running each gated unit beside the ungated RTL on the same inputs, with
+no output difference, and the testbench passes on both. Only the synchronizers, the reset
+synchronizers, the crossings' own flops and the AHB-Lite port flops (which must answer in the
+first cycle after ``hresetn`` rises) stay on the free clocks, about 60 flops in all.
 
+The figures come from the workload run's busy and idle windows on the final netlist with its
+extracted parasitics at the typical corner (``make idle-power``). Before the unit gates, 1,054
+flops stayed on the free clock and idle power was 48.8 % of busy (21.15 mW busy, 10.31 mW
+idle), because the free flops in every unit kept the whole clock tree running.
 
 Scan
 ----
