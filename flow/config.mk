@@ -28,8 +28,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # Floorplan
-# The outline is derived from the netlist by flow/floorplan.tcl until the RTL
-# is frozen, and is then written here.
+# The outline was derived from the netlist by flow/floorplan.tcl and frozen with
+# the RTL in flow/outline.mk. The floorplan stage copies it into the build.
 -include $(FLOW_ROOT)/$(FLOW_BUILD)/floorplan/outline.mk
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/fastroute.tcl

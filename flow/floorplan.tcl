@@ -58,6 +58,24 @@ set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}
 # Die margins of whole sites and rows, about in the core's ratio
 set margin_x 9.6
 set margin_y 7.56
+
+# Frozen outline
+# Once the RTL is frozen the outline stays as committed, and the report gives the
+# utilization that the present netlist reaches in it.
+set frozen [file join [file dirname [info script]] outline.mk]
+if {[file exists $frozen]} {
+  set settings [open $frozen]
+  set text [read $settings]
+  close $settings
+  if {![regexp {CORE_AREA = ([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)} $text -> core_lx core_ly core_ux core_uy]} {
+    utl::error FLP 903 "No CORE_AREA in $frozen"
+  }
+  set margin_x $core_lx
+  set margin_y $core_ly
+  set core_width [expr {$core_ux - $core_lx}]
+  set core_height [expr {$core_uy - $core_ly}]
+  puts "Outline frozen in $frozen"
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

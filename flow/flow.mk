@@ -23,7 +23,7 @@ stage_hash = $(firstword $(shell { cat $(2) /dev/null; echo '$(strip $(1))'; } |
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_OPTIONS),\
   $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(LAYOUT_TOOL_OPTIONS) $(FLOW_THREADS),\
-  flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  flow/config.mk flow/outline.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl)
 PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/report_place.tcl)
 
