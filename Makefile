@@ -46,3 +46,8 @@ early: $(PLACE_STAMP)
 
 # Continuous integration
 test: model-test bench mutants place check-floorplan check-floorplan-bad eqcheck early
+
+# Every stage to GDS, the whole sign-off, then the project's own checks
+signoff: $(VIEWS_STAMP)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad
