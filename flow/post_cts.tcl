@@ -12,6 +12,24 @@ source $::env(CLOCK_REPORT_TCL)
 report_worst_slack -max
 report_worst_slack -min
 
+# Port buffers
+# Repair can fold an input port's buffer into the gate behind it when the port starts a
+# critical path, which leaves the port driving logic directly. The buffers are held as placed.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Input port buffers held: $held"
+
 # Setup first, then hold at every corner
 repair_timing_helper -setup
 repair_timing_helper -hold

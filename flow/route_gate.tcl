@@ -4,14 +4,22 @@
 # Its report holds one marker for each gcell edge over capacity and is written afresh by
 # every run (global_route.tcl deletes the old one), so a missing file means no overflow.
 set grt_log [open $::env(LOG_DIR)/5_1_grt.log r]
-set routed [regexp {Final congestion report} [read $grt_log]]
+set grt_text [read $grt_log]
 close $grt_log
-if {!$routed} {
+if {![regexp {Final congestion report} $grt_text]} {
   utl::error FLW 941 "No congestion table in the global route log"
 }
+
+# An incremental route that leaves no overflow stores no markers, and its report then repeats
+# the markers of the first route (GRT-1279), which are stale.
+set last_route [string last "-congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt" $grt_text]
+set stale [regexp {stored no congestion markers} [string range $grt_text $last_route end]]
 set total_overflow 0
 set congestion_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-if {[file exists $congestion_file]} {
+if {$last_route < 0} {
+  utl::error FLW 944 "No final incremental route in the global route log"
+}
+if {[file exists $congestion_file] && !$stale} {
   set congestion [open $congestion_file r]
   foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $congestion]] {
     incr total_overflow $tracks
