@@ -14,13 +14,16 @@ report_worst_slack -min
 
 # Port buffers
 # Repair can fold an input port's buffer into the gate behind it when the port starts a
-# critical path, which leaves the port driving logic directly. The buffers are held as placed.
+# critical path, which leaves the port driving logic directly. The buffers and the port nets
+# are held as placed.
 set held 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
