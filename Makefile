@@ -12,13 +12,14 @@ CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help test model-test cases bench mutants early signoff
+.PHONY: help test model-test cases bench mutants coverage early signoff readme-image
 
 help:
 	@echo "make test          checks that continuous integration runs"
 	@echo "make model-test    reference model self-test"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         lock, design and testbench checks of the sign-off"
+	@echo "make coverage      the sign-off's line and branch coverage of the testbench"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make early         sign-off early check on the placed layout"
 	@echo "make xcheck        four-state check that no control output is unknown after reset"
@@ -40,14 +41,21 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
+
 # Constraints and taps on the placed layout
 early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test bench mutants place check-floorplan check-floorplan-bad eqcheck early
+test: model-test bench coverage mutants place check-floorplan check-floorplan-bad eqcheck early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: $(VIEWS_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad
+
+# The README's picture, made from the routed layout's image
+readme-image: $(FINAL_STAMP)
+	convert $(FINAL_DIR)/$(DESIGN_NAME).png -resize 480x -colors 64 doc/images/bch_decoder.png

@@ -8,3 +8,5 @@ grt-03,599ec0ffca40,grt,0.840,0.000,0.100,4,,935896,reserve 0.45/0.3/0.1/0.1; 5 
 route-01,599ec0ffca40,final,0.836,0.000,0.054,0,0,936239,reserve 0.4/0.25/0.05/0.05; extracted RC at slow and fast; GDS and views written
 route-02a,bef378e26dd8,final,0.790,0.000,0.071,0,0,903355,P = 4; reserve 0.4/0.25/0.05/0.05; routed clean
 route-02b,bef378e26dd8,final,0.524,0.000,0.069,0,0,896424,P = 4; reserve of fastroute.tcl; hand-off layout and views
+gating-a,e43c8c3ae43a,final,0.880,0.000,0.082,0,0,903190,unit clock gates; gates placed by the tree builder; idle 22.4 %; sign-off slack
+gating-b,e43c8c3ae43a,final,1.104,0.000,0.074,0,0,902962,gates clustered by the clock port; idle 10.2 %; ch3_tvalid port buffer folded by repair; sign-off slack

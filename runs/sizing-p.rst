@@ -63,6 +63,34 @@ combinational cells of every unit count under the top.
      - 31,458
      - 29,254
 
+Cells by unit at the first synthesis (P = 8), from a separate synthesis run that kept the
+hierarchy, on the RTL as it stood before the sizing builds above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - cells
+     - estimate
+   * - ``u_syndrome`` (4 channels, about 2,620 each)
+     - 10,483
+     - 7,600
+   * - ``u_solver``
+     - 8,472
+     - 6,500
+   * - ``u_chien``
+     - 7,545
+     - 11,000
+   * - ``u_buffer`` (4 channels, about 450 each, and 33 in each SRAM wrapper), ``u_correct`` and ``u_release``
+     - about 7,170
+     - 3,500
+   * - ``u_regs`` and the crossings
+     - 2,348
+     - 1,500
+   * - top level
+     - 250
+     -
+
 Both counts lie above 30,000. We did not build P = 5 to 7 or P above 8, because each of them
 only adds Chien columns to the P = 4 design, so P = 4 is the value nearest the target. We set ``CHIEN_PAR`` = 4. A search then takes 4,156 cycles, so the
 throughput limit becomes 4,178 cycles per sector and the latency limit 4,526 cycles. The
