@@ -4,8 +4,8 @@
 # tree. Idle power is mostly the part of the tree that no gate stops, so we keep that part
 # short: each register gate is placed in a cluster beside its clock port, and only the gated
 # branches cross the die. The enables lose that distance instead, and they have most of a
-# cycle. The SRAMs' gates join the cluster too. The SRAMs then lose the clock lead that a gate
-# at their pins gave them, and their read path still meets the period without it.
+# cycle. The SRAMs' gates join the cluster too, and the tree builder still clocks the SRAMs
+# about 1.2 ns ahead of the registers, from their Liberty's insertion delay.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -31,15 +31,11 @@ foreach inst [$block getInsts] {
   set sum_x 0.0
   set sum_y 0.0
   set loads 0
-  set macro_pin ""
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
       continue
     }
     set load [$iterm getInst]
-    if {[[$load getMaster] isBlock]} {
-      set macro_pin $iterm
-    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [$load getLocation] x y
