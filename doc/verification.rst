@@ -79,19 +79,18 @@ description or the specification states, so no test can catch them through the p
      - events are at least 256 core cycles apart, and a round takes about 54 at the slowest ``hclk``
    * - ``bch_cdc_config`` settle flag without reset
      - the first enable round starts two ``hclk`` cycles earlier, inside the stated bound
-   * - ``bch_chien`` front stage valid stuck at 1
-     - two extra steps after a search on a list that is closing, whose results are discarded
-   * - ``bch_buffer`` SRAM read enable without reset (control draw)
-     - changes only the SRAM's pins during reset
+   * - ``bch_chien`` root mask of an error list entry without reset
+     - an entry is written by its search before the correction unit reads it
    * - ``bch_buffer`` spurious correction read valid (control draw)
      - the correction unit ignores read data without its tag
-   * - ``bch_chien`` search base without reset (control draw)
-     - the base is loaded at every search start
    * - ``bch_correct`` slot head not advancing (control draw)
      - changes only the order in which two tagged slots are read
 
 The draw follows the text of each expression, so it moves when the RTL changes. The list
-above is that of the run recorded in ``runs/signoff-01.rst``.
+above is that of the frozen RTL in the run recorded in ``runs/signoff-02.rst`` (26 of 30 and 18
+of 20 caught); the first run's draw on the RTL before the unit gates had four other survivors
+of the same kinds (a stage valid stuck on, and three flops without reset whose value is
+loaded before use).
 
 Own checks
 ----------

@@ -28,8 +28,9 @@ latency of the gated ones, 358 tree cells in all.
 The second fix was in the layout. ``flow/clock_gates.tcl`` places every gate, the SRAM gates
 too, in a loose cluster beside its clock port and holds it there, so only the short root net
 and its 88 tree cells are ungated. The first cluster, 12 um apart, left 188 tracks of global
-route overflow around it; at 60 by 30 um the route is clean. The SRAMs lose their clock lead,
-and their read and hold paths still pass.
+route overflow around it; at 60 by 30 um the route is clean. The tree builder still clocks the
+SRAMs about 1.2 ns ahead of the registers (1.07 to 1.18 ns against a mean of 2.34 ns at the
+slow corner), which their read path needs.
 
 .. list-table::
    :header-rows: 1
