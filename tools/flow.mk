@@ -37,7 +37,7 @@ endef
 # Equivalence of the placed netlist with the RTL
 # The scan outputs are left out and scan_en is held at 0, because the chains
 # are stitched in the layout and the RTL ties scan_out low.
-eqcheck: place
+equivalence: place
 	rm -rf $(FLOW_BUILD)/eqcheck && mkdir -p $(FLOW_BUILD)/eqcheck/in
 	$(GATESYN) ref --top $(DESIGN_NAME) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -52,4 +52,4 @@ eqcheck: place
 	cd "$$(realpath $(FLOW_BUILD)/eqcheck)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || (tail -20 eqcheck.log; false)
 
-.PHONY: eqcheck
+.PHONY: equivalence
