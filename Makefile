@@ -49,7 +49,7 @@ early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test bench coverage mutants place check-floorplan check-floorplan-bad eqcheck early
+test: model-test bench coverage mutants place check-floorplan check-floorplan-bad equivalence early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: $(VIEWS_STAMP)

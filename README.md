@@ -52,7 +52,7 @@ The sign-off timed the layout flat: the block is one level, and its hand-off vie
 | `make final views` | clock tree, routing, GDS and the hand-off views in `build/flow/views` |
 | `make early` | the sign-off's early check of constraints on the placed layout |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make scan-shift` | a pattern through all eight scan chains of the routed netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
 | `make idle-power` | idle against busy standard-cell power on the routed netlist |
