@@ -630,7 +630,10 @@ and that value is then placed to confirm it. P is frozen with the RTL and reads 
 ``PARAMS``. Because the throughput and latency bounds are written in terms of P, they hold at
 whatever value is chosen.
 
-The value of P is set at the first synthesis and recorded in the run records.
+The same RTL placed at 41,364 cells with P = 8 and at 38,999 with P = 4. Both lie above 30,000,
+and every larger P only adds columns, so P = 4 is the value nearest the target and the RTL is
+frozen with it (``runs/sizing-p.rst``). A search then takes 4,156 cycles, so the block must
+release one corrected sector every 4,178 cycles and keep the latency within 4,526 cycles.
 
 
 Memories
@@ -817,8 +820,10 @@ Floorplan
 
 The outline is a rectangle of 1.3:1 (width to height). Its starting utilization is 46 %, counted
 as the synthesized cell area (with scan flops) plus the four SRAMs over the core area. The sizes
-below are at P = 8 and are estimates. At RTL freeze the outline is recomputed from the netlist
-at the chosen P, and then it is fixed.
+below are at P = 8 and are estimates. At RTL freeze the outline was recomputed from the netlist
+at P = 4 and fixed: a core of 2,004.96 x 1,542.24 um inside a die of 2,024.16 x 1,557.36 um, at
+45.9 % starting utilization (33,377 synthesized cells with scan flops counted, and the four
+SRAMs).
 
 .. list-table:: Main sizes
    :header-rows: 1

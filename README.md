@@ -44,9 +44,11 @@ The sign-off timed the layout flat: the block is one level, and its hand-off vie
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that continuous integration runs (`.ci/run` calls it step by step) |
+| `bash .ci/run` | the test command of continuous integration: the steps of `make test`, one by one, with their count (about 10 minutes) |
+| `make test` | the same steps in one make call |
 | `make model-test` | self-test of the reference model |
 | `make bench` | the sign-off's lock, design and testbench checks (12 runs) |
+| `make coverage` | the sign-off's line and branch coverage of the testbench |
 | `make mutants` | the sign-off's mutant check |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make final views` | clock tree, routing, GDS and the hand-off views in `build/flow/views` |
@@ -70,6 +72,7 @@ products go to `build/`.
 - `doc/interface.rst`: ports, registers and behaviour at the ports
 - `doc/design_review.rst`: the review of the plan and where each finding is covered
 - `doc/integration.rst`: notes for the chip team
+- `doc/verification.rst`: the reference model, the testbench runs, coverage, mutants and the own checks
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Status
