@@ -1,9 +1,9 @@
 // Sector events from the core clock to the fabric clock by a four-phase handshake.
-// The core side latches an accepted status into a hold register and raises a request, and
-// the fabric side copies the hold register when the synchronized request rises, pulses
-// fab_evt_valid and acknowledges. The core-side handshake runs on the fabric reset brought
-// into the core clock, so a raised event completes through a core reset, and events are
-// dropped while the fabric is in reset.
+// While no round is open the hold register follows the event fields, and an accepted status
+// raises the request, which freezes it. The fabric side copies the hold register when the
+// synchronized request rises, pulses fab_evt_valid and acknowledges. The core-side handshake
+// runs on the fabric reset brought into the core clock, so a raised event completes through a
+// core reset, and events are dropped while the fabric is in reset.
 module bch_cdc_event (
   input  logic       clk,
   input  logic       hresetn,
@@ -58,8 +58,10 @@ module bch_cdc_event (
     end
   end
 
+  // The event fields never change on a core reset, so an acceptance that the reset cuts
+  // leaves the request set or clear but never a mixed hold register.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!request & !acknowledge_core) begin
       hold_channel <= evt_channel;
       hold_count <= evt_count;
       hold_uncorrectable <= evt_uncorrectable;

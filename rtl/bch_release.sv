@@ -180,13 +180,22 @@ module bch_release
 
   assign sts_tdata = {6'd0, channel, 1'b0, framing, uncorrectable, count};
   assign rel_tid = channel;
+
+  // event fields
+  // These copies have no reset. The core reset is asserted without regard to clk, and a copy
+  // that it cleared could be sampled half cleared by the event crossing on the same edge.
+  always_ff @(posedge unit_clk) begin
+    if ((state == RELEASE_IDLE) & found) begin
+      evt_channel <= chosen;
+      evt_count <= head_count[chosen];
+      evt_uncorrectable <= head_uncorrectable[chosen];
+      evt_framing <= head_framing[chosen];
+    end
+  end
+
   // The event leaves in the accepting cycle itself, so a core reset right after the
   // acceptance cannot drop a sector that the receiver already has.
   assign evt_valid = status_accepted;
-  assign evt_channel = channel;
-  assign evt_count = count;
-  assign evt_uncorrectable = uncorrectable;
-  assign evt_framing = framing;
 
   // reads against the FIFO credit
   assign granted = request & rel_gnt[channel];
