@@ -81,21 +81,29 @@ set_output_delay {*}$fabric -max [expr {0.4 * $fabric_period}] [get_ports {scan_
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
-# Each reset gets an input delay on its own clock only so that every input has one. Both are
-# asserted asynchronously and released through two-flop synchronizers, so the bound below
-# replaces the cycle and the release is not hold checked.
+# The core reset is asserted and released without regard to clk and is taken by two-flop
+# synchronizers. Its input delay is there only so that every input has one, and the bound
+# below replaces the cycle. One core period keeps the assertion prompt, and the release has
+# no hold requirement at the port.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_input_delay 0.0 -clock hclk [get_ports hresetn]
-# One core period keeps the assertion prompt. hresetn also clears the AHB-Lite port flops
-# directly, and the bound is shorter than an hclk period, so a release that the bus makes just
-# after an hclk edge reaches those flops before the next one.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# The synchronizers take the release, so it has no hold requirement at the port.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is released right after a rising hclk edge, as AHB-Lite has it, and clears the port
+# flops directly, so it gets the AHB-Lite input budget and recovery and removal are timed at
+# every hclk flop. Its way into the core clock is a crossing and takes the bound below.
+set fabric_reset_delay 7.5
+set_input_delay {*}$fabric -max $fabric_reset_delay [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+# The bound into the core clock starts from the latest release at the port, not from the
+# hclk edge, so it adds the input delay to the crossing bound.
+set_max_delay [expr {$fabric_reset_delay + $core_period}] -ignore_clock_latency \
+    -from [get_ports hresetn] -to [get_clocks clk]
 
 # Clock domain crossings
 # The configuration and event handshakes hold their data stable from before the request until
-# the acknowledge, and every request goes through a two-flop synchronizer. Bounding each crossing
+# the acknowledge, and every request goes through a two-flop synchronizer, as does hresetn into
+# the core side of the event handshake. Bounding each crossing
 # path to one core period lets data and request arrive within one cycle of the faster clock, well
 # inside the two cycles that the synchronizer adds. The clocks are asynchronous, so the bound
 # ignores their latencies.

@@ -48,9 +48,11 @@ name = "rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
+# hresetn is released synchronously to hclk and has the AHB-Lite input budget.
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
+input_ns = [0.0, 7.5]
 driver = "sg13g2_buf_4"
 
 # Inputs and outputs that the interface leaves unused
@@ -93,7 +95,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["*u_regs.phase_*", "*u_regs.hreadyout", "*u_regs.hresp", "*u_regs.hrdata"]
 modes = ["func"]
-reason = "AHB-Lite releases HRESETn just after a rising HCLK edge, and the constraints bound the path to one core period, which is shorter than an hclk period"
+reason = "hresetn is released right after a rising hclk edge, as AHB-Lite requires, and has an input delay on hclk, so recovery and removal at these flops are timed"
 
 # In shift the synchronizers are bypassed and both resets are held released, so they cross
 # nothing there.
