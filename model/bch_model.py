@@ -271,6 +271,34 @@ def decode_sector(sector):
     return corrected, status_word(count=len(roots))
 
 
+# Framing
+# A sector ends on the byte with tlast or on its last byte, whichever comes first, and the
+# bytes after it start the next sector. Bytes that did not arrive read as zeros.
+def frame_stream(stream):
+    sectors = []
+    received = []
+    for value, last in stream:
+        received.append(value)
+        if last or len(received) == SECTOR_BYTES:
+            framing = len(received) != SECTOR_BYTES or not last
+            padded = bytes(received) + bytes(SECTOR_BYTES - len(received))
+            sectors.append((padded, framing))
+            received = []
+    return sectors, len(received)
+
+
+def release_stream(stream, channel=0):
+    sectors, _ = frame_stream(stream)
+    released = []
+    for sector, framing in sectors:
+        if framing:
+            released.append((sector[:DATA_BYTES], status_word(framing=True, channel=channel)))
+        else:
+            data, status = decode_sector(sector)
+            released.append((data, status | (channel << STATUS_CHANNEL_SHIFT)))
+    return released
+
+
 if __name__ == "__main__":
     if sys.argv[1:] != ["selftest"]:
         sys.exit("usage: bch_model.py selftest")

@@ -297,6 +297,42 @@ def test_status_and_beat_packing():
     assert model.word_lane(16383) == (255, 56)
 
 
+def test_framing():
+    rng = random.Random(11)
+    codeword = random_codeword(rng)
+
+    def stream(data, last_at):
+        return [(value, k in last_at) for k, value in enumerate(data)]
+
+    # a whole sector with tlast on its last byte
+    sectors, rest = model.frame_stream(stream(codeword, {2077}))
+    assert sectors == [(codeword, False)] and rest == 0
+
+    # tlast early: zeros in place of the bytes that did not arrive
+    sectors, rest = model.frame_stream(stream(codeword[:1001], {1000}))
+    assert len(sectors) == 1 and rest == 0
+    assert sectors[0] == (codeword[:1001] + bytes(1077), True)
+
+    # one byte too many with tlast on it: the sector ends on byte 2,077 without tlast, and
+    # the last byte is a sector of its own
+    tail = bytes([0x5A])
+    sectors, rest = model.frame_stream(stream(codeword + tail, {2078}))
+    assert [framing for _, framing in sectors] == [True, True] and rest == 0
+    assert sectors[0][0] == codeword
+    assert sectors[1][0] == tail + bytes(2077)
+    released = model.release_stream(stream(codeword + tail, {2078}), channel=2)
+    assert [status for _, status in released] == [0x240, 0x240]
+
+    # no tlast at all: the next sector starts after byte 2,077
+    sectors, rest = model.frame_stream(stream(codeword + codeword[:10], set()))
+    assert [framing for _, framing in sectors] == [True] and rest == 10
+
+    # a framing sector is not decoded even with errors in it
+    damaged = model.flip_bits(codeword, [5, 900])
+    released = model.release_stream(stream(damaged[:2000], {1999}))
+    assert released[0] == (damaged[:2000] + bytes(48), 0x040)
+
+
 def main():
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
     passed = 0
