@@ -22,6 +22,7 @@ help:
 	@echo "make coverage      the sign-off's line and branch coverage of the testbench"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make early         sign-off early check on the placed layout"
+	@echo "make event-hold    no flop that the core reset clears feeds the event hold register"
 	@echo "make xcheck        four-state check that no control output is unknown after reset"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed netlist"
 	@echo "make idle-power    idle against busy standard-cell power on the routed netlist"
@@ -49,7 +50,7 @@ early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test bench coverage mutants place check-floorplan check-floorplan-bad equivalence early
+test: model-test bench coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: $(VIEWS_STAMP)

@@ -39,3 +39,22 @@ idle-power-bad:
 	  --windows $$(cat $(POWER_BUILD)/bad/windows) > $(POWER_BUILD)/bad/power.log 2>&1
 	cat $(POWER_BUILD)/bad/power.log
 	grep -q '^idle_power: idle power is 100.00 % of busy power$$' $(POWER_BUILD)/bad/power.log
+
+# Event hold register against the core reset
+EVENT_LIBS = --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --liberty $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+event_hold_check = python3 scripts/event_hold_check.py --design design.json $(EVENT_LIBS) \
+  --reset core_rst_n --hold 'u_cdc_event.hold_*'
+
+.PHONY: event-hold event-hold-bad
+event-hold:
+	$(event_hold_check)
+
+# Event fields taken from flops that the core reset clears must fail on exactly those flops
+event-hold-bad:
+	rm -rf build/event_hold && mkdir -p build/event_hold
+	cp -r rtl build/event_hold/
+	patch -s -d build/event_hold -p1 < tests/cases/event_hold_bad.patch
+	! $(event_hold_check) --rtl-root build/event_hold > build/event_hold/check.log 2>&1
+	cat build/event_hold/check.log
+	grep -q '^EVENT HOLD CHECK FAIL: 4 flops cleared by core_rst_n reach the hold register' build/event_hold/check.log
