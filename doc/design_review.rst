@@ -139,3 +139,67 @@ the 76 live inputs of each SRAM remain the expected fix. The idle power was esti
 12 % of the busy figure, which holds only while fewer than about 250 flops stay ungated.
 
 A later change to the architecture gets the same review.
+
+Second review
+-------------
+
+A second review of the plan, again from the requirements and the plan alone, found the four
+cases below. Each held for the plan as written. Nothing was run by the reviewers, and the
+last column names the check that was then run on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - ``hresetn`` clears the AHB-Lite port flops directly and was only called asynchronous.
+       A release inside the recovery window of an ``hclk`` edge can let ``ahb_hreadyout`` leave
+       reset and go low for a data phase while the flop that records the transfer stays clear,
+       and the bus hangs. Zero-delay simulation releases all flops together, and a raw
+       asynchronous input gives the timer nothing to check recovery against.
+     - serious
+     - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. It gets
+       the AHB-Lite input budget, and recovery and removal are timed at every ``hclk`` flop
+       that it clears. The RTL was already right for such a release and was not changed.
+     - The ``slack`` check of the sign-off (recovery and removal in func at both corners), and
+       ``+test=fabric_reset`` with accesses in the first three cycles after the release.
+   * - DR-13
+     - If a status word were offered before its sector's last beat, a status stall could be
+       followed by two acceptances a few cycles apart. The event handshake, busy for at least
+       12 core cycles, would drop or overwrite the second event, and the counters and
+       interrupts would miss a sector.
+     - serious
+     - Already in the specification and the RTL: the status word is offered only after the
+       last beat has been accepted, so status words are at least 256 core cycles apart. The
+       specification now states the spacing as a rule.
+     - ``+test=backpressure`` (600-cycle status stall with other channels ready, then
+       immediate acceptance, counters read back) and a testbench assertion on every run that
+       status words are accepted at least 256 core cycles apart.
+   * - DR-14
+     - The event request and holding registers are not reset by ``rst_n`` but loaded from
+       release flops that ``rst_n`` clears asynchronously. A core reset asserted in the setup
+       window of a status acceptance could set the request while the holding register caught a
+       mixture of old and cleared fields, and the fabric would count a wrong channel or count.
+     - serious
+     - The release unit keeps the event fields in flops without a reset, and the holding
+       register follows them while no handshake round is open. Only the request flop can then
+       be caught by the reset, so an event arrives whole or not at all.
+     - ``make event-hold``, a structural check that no flop cleared by the core reset feeds the
+       holding register. It failed on the design as it stood (five release flops,
+       ``sts_tvalid`` among them) and passes on the fix.
+   * - DR-15
+     - The plan defined a framing error only for an early ``tlast``. With 2,079 bytes and
+       ``tlast`` on the last, the RTL, the model and the host could disagree on the number of
+       releases and on where the next sector starts.
+     - moderate
+     - Already in the interface description: byte 2,077 ends a sector whether or not
+       ``tlast`` is on it, so this packet gives a full sector and a one-byte sector, both with
+       the framing flag. The interface description now gives the example, and the reference
+       model frames byte streams by the same rule.
+     - ``+test=framing`` (2,079 bytes, and 2,088 bytes, each with ``tlast`` on the last) and the
+       model's self-test of framing.

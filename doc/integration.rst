@@ -128,11 +128,12 @@ and the outputs lose the same time from their budgets. With the tree balanced, a
 Resets
 ------
 
-``rst_n`` (core) and ``hresetn`` (fabric) are active low, asserted asynchronously and released
-through a two-flop synchronizer in their domain. ``rst_n`` may be released at any time.
-``hresetn`` also clears the AHB-Lite port flops directly, so it must be released just after a
-rising ``hclk`` edge, as an AHB-Lite system does. The Liberty views time its release against
-``hclk``.
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and asserted asynchronously.
+``rst_n`` may be released at any time and goes through a two-flop synchronizer. ``hresetn``
+also clears the AHB-Lite port flops directly, so it must be released synchronously to ``hclk``,
+just after a rising edge, as an AHB-Lite system does, from a flop of the fabric's reset
+controller. It has the AHB-Lite input budget of 7.5 ns, and the macro's recovery and removal
+checks at those flops are met against it. The Liberty views time its release against ``hclk``.
 
 A core reset alone drops every sector in flight and holds ``chN_tready``, ``rel_tvalid`` and
 ``sts_tvalid`` low, and it leaves the fabric registers and counters as they are. A fabric reset
@@ -199,7 +200,8 @@ must then fit its share.
 
 For flat timing with the netlist and SPEF, the macro's exceptions go with it. Paths between
 ``clk`` and ``hclk`` are bounded to 8.333 ns with clock latency ignored and have no hold check,
-and so do the paths from ``rst_n`` and ``hresetn``. Keep these bounds rather than declaring the
+and so do the paths from ``rst_n``. The path from ``hresetn`` into the ``clk`` domain is bounded
+to 15.833 ns from the port, which includes its 7.5 ns input delay. Keep these bounds rather than declaring the
 clocks asynchronous groups, so that the crossings stay timed. The hand-off SDC holds the
 functional constraints as written on the built tree. Its port delays refer to an internal
 register's clock pin for the mean arrival, so it applies only with the macro's netlist. The

@@ -28,7 +28,7 @@ Clocks and resets
      - Fabric clock, 60 MHz, asynchronous to ``clk``. The AHB-Lite port and ``irq`` are synchronous to it.
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asserted asynchronously, released through a two-flop synchronizer.
+     - Fabric reset, active low, asserted asynchronously, released synchronously to ``hclk`` just after a rising edge, as AHB-Lite requires. Input budget as the AHB-Lite inputs.
 
 ``hclk`` must run at no less than one eighth of the ``clk`` frequency, so that the event
 handshake keeps up with the release stream.
@@ -84,6 +84,11 @@ has a framing error when these differ:
   bytes that were received and zeros in place of the data bytes that were not.
 - no ``tlast`` on byte 2,077: the sector is complete but is released with the framing flag,
   and the bytes that follow start a new sector.
+
+A packet of 2,079 bytes with ``tlast`` on the last byte therefore gives two sectors on that
+channel, both with the framing flag: bytes 0 to 2,077 as received, and a one-byte sector made of
+byte 2,078 and zeros. A host that pairs one release with each packet that it sends must take a
+framing flag as the sign that the pairing on that channel can no longer be trusted.
 
 A sector with a framing error is not decoded. Its data bytes are released as received, with
 an error count of 0 and the uncorrectable flag low.

@@ -447,7 +447,9 @@ credit gives every one of them a place when ``rel_tready`` falls. ``rel_tready``
 ``sts_tready`` are registered and feed 2-entry skid buffers, and every stream output comes
 from a flop. After the last beat has been accepted, the status word goes out, and the next
 sector starts only once it has been accepted. The unit then frees the half with ``head_done``
-and sends the sector's event toward the fabric.
+and sends the sector's event toward the fabric. Because a status word is offered only after
+its sector's last beat, two status words are accepted at least 256 core cycles apart, however
+long the receiver holds ``sts_tready`` low. The event crossing relies on this spacing.
 
 .. list-table:: Release outputs (besides the ``rel_*`` and ``sts_*`` ports)
    :header-rows: 1
@@ -466,7 +468,7 @@ and sends the sector's event toward the fabric.
      - Pulse in the cycle in which a status word is accepted.
    * - ``evt_channel``, ``evt_count``, ``evt_uncorrectable``, ``evt_framing``
      - 2, 5, 1, 1
-     - The sector's event.
+     - The sector's event, from flops without a reset that are loaded when the sector is chosen.
 
 Registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,6 +688,13 @@ counted. The core-side request flop of the event crossing is reset by the fabric
 synchronized into ``clk``, and not by ``rst_n``. An event raised just before a core reset
 therefore completes through it.
 
+``rst_n`` is asserted without regard to ``clk``, so it can clear ``sts_tvalid`` inside the
+setup window of the edge on which a status word is accepted. The request flop may then be set
+or stay clear, and either is allowed. The event fields must not be torn, though, so no flop
+that ``rst_n`` clears may feed the holding register of the event crossing. The release unit
+keeps its ``evt_*`` fields in flops without a reset, and the holding register follows them
+while no handshake round is open. An event therefore arrives whole or not at all.
+
 The channel sources and the stream receivers are expected on the same reset as the core. A
 source that goes on with a sector across a core reset delivers its tail as a new sector, which
 ends early on ``tlast`` and is released as a framing error.
@@ -703,8 +712,15 @@ The AHB-Lite port's own flops (address phase, ``ahb_hreadyout``, ``ahb_hrdata``)
 ``hresetn`` directly, while the rest of the bank leaves reset two cycles later through the
 synchronizer. A transfer whose address phase falls in the first cycle after ``hresetn`` rises is
 therefore captured, and its data phase holds ``ahb_hreadyout`` low until the bank has left reset.
-An AHB-Lite system releases its reset just after an ``hclk`` edge, and the release reaches the
-port flops within one core period, well before the next ``hclk`` edge.
+
+These flops must all leave reset on the same ``hclk`` edge. If ``ahb_hreadyout`` left reset
+one edge before the flop that records the pending transfer, the data phase would wait for a
+transfer that was never recorded and the bus would hang. ``hresetn`` must therefore be released
+synchronously to ``hclk``, just after a rising edge, as AHB-Lite requires, while its assertion
+may come at any time. It has the input budget of the other AHB-Lite inputs, and recovery and
+removal are timed at every ``hclk`` flop that it clears. A synchronizer in front of the port
+flops is not an alternative, because the port would then ignore a transfer in the first cycle
+after the release while ``ahb_hreadyout`` is high.
 
 Crossings
 ~~~~~~~~~
@@ -721,10 +737,11 @@ software action. The bound on that delay is in the interface description. The th
 not cross, since the fabric compares the count of each event with it.
 
 The event crossing (``bch_cdc_event``) is a four-phase handshake from the core to the fabric.
-The release unit's ``evt_*`` fields are loaded into a 9-bit holding register, which is never
-reset, and the request is raised. The fabric side takes the fields when it sees the request,
-updates the counters and ``IRQ_STATUS``, and acknowledges. Events come at most once every 256
-core cycles, since a sector takes 256 beats. A round trip takes about six cycles of each clock
+While no round is open, a 9-bit holding register, which is never reset, follows the release
+unit's ``evt_*`` fields. An accepted status word raises the request, which freezes the holding
+register until the acknowledge has come back. The fabric side takes the fields when it sees the
+request, updates the counters and ``IRQ_STATUS``, and acknowledges. Events come at most once
+every 256 core cycles, since a status word is offered only after its sector's 256 beats. A round trip takes about six cycles of each clock
 (estimate), which is 54 core cycles at the slowest ``hclk`` that the interface allows (one eighth
 of ``clk``). One holding register is therefore enough.
 
@@ -989,7 +1006,7 @@ apply it in both directions. Every input is driven by ``sg13g2_buf_4``, and the 
      - 4.2 ns
      - 3.88 ns
      - 30 fF
-   * - AHB-Lite inputs
+   * - AHB-Lite inputs and ``hresetn``
      - ``hclk``
      - 7.5 ns
      - 8.72 ns
@@ -1008,6 +1025,11 @@ the repair adds a delay buffer there.
 Paths between ``clk`` and ``hclk`` exist only into synchronizer first stages and out of the two
 holding registers. Each is bounded by a maximum delay of 8.333 ns with clock latency ignored,
 and its hold check is removed. The handshakes hold their data for at least two destination
-cycles before it is sampled, so one core period is ample. The raw resets reach only the reset
-synchronizers and the AHB-Lite port flops described above. They are bounded to one core period
-as well, with no hold check, since the synchronizers take the release.
+cycles before it is sampled, so one core period is ample.
+
+``rst_n`` reaches only the reset synchronizers of ``clk``. It is bounded to one core period,
+with no hold check, since the synchronizers take the release. ``hresetn`` is timed as an
+AHB-Lite input, with recovery and removal checks at the port flops and at the fabric reset
+synchronizer. Its path into the ``clk`` synchronizer of the event crossing is a crossing,
+bounded to 7.5 + 8.333 ns from the port with no hold check, because the bound starts at the
+latest release that the budget allows.

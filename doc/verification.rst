@@ -12,7 +12,8 @@ Reference model
 The model encodes with the generator polynomial, forms the odd syndromes through the byte-wise
 remainders, runs the 17-coefficient inversionless Berlekamp-Massey recurrence of the
 specification and the Chien search with early stop, and packs release beats and status words.
-Its own test (``make model-test``) decodes 68 random correctable sectors back to the original,
+It also splits a byte stream into sectors by the framing rule (DR-15). Its own test
+(``make model-test``) decodes 68 random correctable sectors back to the original,
 checks the DR-1 positions and known locator degrees, and cross-checks the field, the generator
 and the syndromes with computations of its own. A wrong field polynomial or a changed
 Berlekamp-Massey update makes it fail. ``tests/gen_cases.py`` writes the sectors with more than
@@ -23,7 +24,8 @@ Testbench runs
 
 Every run compares each released beat and status word, per channel and in order, with the
 expected sector, and fails on any protocol rule of the interface description that it sees
-broken. The sign-off appends ``+period_ns=8.333``.
+broken. It also fails when two status words are accepted less than 256 core cycles apart, the
+spacing that the event crossing relies on (DR-13). The sign-off appends ``+period_ns=8.333``.
 
 .. list-table::
    :header-rows: 1
@@ -39,11 +41,11 @@ broken. The sign-off appends ``+period_ns=8.333``.
    * - ``locators``
      - three locators back to back (DR-6)
    * - ``backpressure``
-     - ``rel_tready`` low for 1 and 100 cycles and at random, ``sts_tready`` back-pressure (DR-3)
+     - ``rel_tready`` low for 1 and 100 cycles and at random, ``sts_tready`` back-pressure (DR-3), and a 600-cycle status stall with other channels ready, then accepted at once (DR-13)
    * - ``uncorrectable``
      - sectors from the model with L above 16, with roots different from L, and one decoded to another codeword
    * - ``framing``
-     - short sectors and a missing ``tlast``
+     - short sectors, a missing ``tlast``, and packets of 2,079 and 2,088 bytes with ``tlast`` on the last (DR-15)
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, during input and during release, and one cycle after a status word (DR-8, DR-9)
    * - ``fabric_reset``
@@ -113,6 +115,10 @@ Own checks
    * - floorplan and scan targets of the placed layout
      - ``make check-floorplan``
      - ``make check-floorplan-bad`` (the layout in ``tests/cases/floorplan_bad``)
+   * - no flop cleared by the core reset feeds the event holding register (DR-14)
+     - ``make event-hold``
+     - ``make event-hold-bad`` (a copy of the RTL with the event fields taken from the status
+       flops of the release unit, ``tests/cases/event_hold_bad.patch``)
 
 Unit testbenches of the arithmetic units, the datapath units and the fabric side are in
 ``tests/unit`` (``run_units.sh``, ``run_control.sh``, ``run_fabric.sh``). They were used while
