@@ -12,13 +12,14 @@ CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help test model-test cases bench mutants coverage early signoff readme-image
+.PHONY: help test model-test cases bench unit mutants coverage early signoff readme-image
 
 help:
 	@echo "make test          checks that continuous integration runs"
 	@echo "make model-test    reference model self-test"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         lock, design and testbench checks of the sign-off"
+	@echo "make unit          unit testbenches of the solver, Chien array, syndrome unit, crossings and registers"
 	@echo "make coverage      the sign-off's line and branch coverage of the testbench"
 	@echo "make place         synthesis, floorplan and placement"
 	@echo "make early         sign-off early check on the placed layout"
@@ -39,6 +40,12 @@ cases:
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+# Unit testbenches
+unit:
+	sh tests/unit/run_units.sh
+	bash tests/unit/run_control.sh
+	bash tests/unit/run_fabric.sh
+
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
@@ -50,7 +57,7 @@ early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test bench coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
+test: model-test bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: $(VIEWS_STAMP)

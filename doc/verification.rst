@@ -121,5 +121,5 @@ Own checks
        flops of the release unit, ``tests/cases/event_hold_bad.patch``)
 
 Unit testbenches of the arithmetic units, the datapath units and the fabric side are in
-``tests/unit`` (``run_units.sh``, ``run_control.sh``, ``run_fabric.sh``). They were used while
-the units were written and are not part of continuous integration.
+``tests/unit`` (``run_units.sh``, ``run_control.sh``, ``run_fabric.sh``). They were written
+with the units, and ``make unit`` runs all three in continuous integration (about 7 minutes).
