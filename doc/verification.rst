@@ -62,13 +62,14 @@ All twelve runs take about 14 s together in Verilator.
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check passed with the twelve runs on the RTL before the unit clock
-gates: 99.2 % of lines (1,167 of 1,176) and 99.1 % of branches (466 of 470), against 90 %
-(``runs/signoff-01.rst``). Its mutant check draws 30 mutants over all modules and 20 in control logic. On the first
-draw the bench caught 24 of 30, and the ``fabric_reset`` run was then extended to time the
-event drop at the end of a fabric reset, which caught two more (26 of 30, against 26 needed;
-16 of 20 in control logic, against 14 needed). These survivors change nothing that the interface
-description or the specification states, so no test can catch them through the ports:
+The sign-off's coverage check passed with the twelve runs: 99.3 % of lines (1,208 of 1,217)
+and 99.2 % of branches (485 of 489), against 90 % (``runs/signoff-03.rst``). Its mutant check
+draws 30 mutants over all modules and 20 in control logic. On the first draw the bench caught
+24 of 30, and the ``fabric_reset`` run was then
+extended to time the event drop at the end of a fabric reset, which caught two more. The
+latest run caught 27 of 30 (26 needed) and 18 of 20 in control logic (14 needed). Its
+survivors change nothing that the interface description or the specification states, so no
+test can catch them through the ports:
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +78,6 @@ description or the specification states, so no test can catch them through the p
      - Why no port shows it
    * - ``bch_correct`` slot phase left in flight after the read data returns
      - the phase is only compared with its read state, so the write still follows
-   * - ``bch_cdc_event`` accepting an event while a handshake is open
-     - events are at least 256 core cycles apart, and a round takes about 54 at the slowest ``hclk``
    * - ``bch_cdc_config`` settle flag without reset
      - the first enable round starts two ``hclk`` cycles earlier, inside the stated bound
    * - ``bch_chien`` root mask of an error list entry without reset
@@ -89,10 +88,10 @@ description or the specification states, so no test can catch them through the p
      - changes only the order in which two tagged slots are read
 
 The draw follows the text of each expression, so it moves when the RTL changes. The list
-above is that of the frozen RTL in the run recorded in ``runs/signoff-02.rst`` (26 of 30 and 18
-of 20 caught); the first run's draw on the RTL before the unit gates had four other survivors
-of the same kinds (a stage valid stuck on, and three flops without reset whose value is
-loaded before use).
+above is that of ``runs/signoff-03.rst``. Earlier draws also left ``bch_cdc_event`` accepting
+an event while a handshake is open (events are at least 256 core cycles apart, and a round
+takes about 54 at the slowest ``hclk``), a stage valid stuck on, and three flops without reset
+whose value is loaded before use.
 
 Own checks
 ----------

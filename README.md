@@ -10,31 +10,33 @@ on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register ba
 
 ![Routed layout](doc/images/bch_decoder.png)
 
-The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-02.rst`) and the
+The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-03.rst`) and the
 project's own checks, and every target below is met.
 
 ## Targets and results
 
-All figures come from the layout built at commit `6b08824` (RTL frozen at `c70a7cf`) and
-from the whole sign-off run recorded in `runs/signoff-02.rst`, unless the row names another
-run. Power figures rest on a gate-level run without cell delays at the typical corner.
+All figures come from the layout built from the RTL of `6c39e18` and the constraints of
+`966a347`, and from the whole sign-off run at `3155f18` recorded in `runs/signoff-03.rst`,
+unless the row names another run. Power figures rest on a gate-level run without cell delays
+at the typical corner, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.683 ns | sign-off `slack`, mode func |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.070 ns | sign-off `slack` |
+| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.623 ns | sign-off `slack`, mode func |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.078 ns | sign-off `slack` |
 | Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | sign-off `slack`, `crossings` |
-| Scan shift at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 1,196, 6 x 1,195 and 472 flops shift clean | sign-off `slack` (mode shift), `make scan-shift` |
+| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met (+0.17 ns removal at fast, `runs/review-2.rst`) | sign-off `slack` |
+| Scan shift at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,197, 4 x 1,196 and 472 flops shift clean | sign-off `slack` (mode shift), `make scan-shift` |
 | Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met from the mean clock arrival | sign-off `sdc`, `slack`, `clocks` |
 | Outline 1.3:1 at 46 % starting utilization | 1.3, 46 % | 1.3000, 45.9 %; die 2,024.16 x 1,557.36 um | `flow/outline.mk`, `make check-floorplan` |
 | Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | as specified | `make check-floorplan` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | sign-off `routing` |
-| Static IR drop per rail | 2 % | 0.04 % (VSS), 0.03 % (VDD), fed at every TopMetal1 pin shape | sign-off `ir` |
-| Idle standard-cell power | at most 15 % of busy | 10.2 % (1.66 mW idle, 16.24 mW busy) | `make idle-power`, `runs/idle-01.rst` |
+| Static IR drop per rail | 2 % | 0.05 % (VDD), 0.04 % (VSS), fed at every TopMetal1 pin shape | sign-off `ir` |
+| Idle standard-cell power | at most 15 % of busy | 9.9 % (1.62 mW idle, 16.31 mW busy) | `make idle-power` on the same layout |
 | Chien parallelism P | 4 to 16 | 4 (set by the sizing rule) | `runs/sizing-p.rst` |
 | Throughput: cycles per corrected sector | 16624 / P + 22 = 4,178 | 4,156 | `+test=workload` |
 | Latency: last parity byte to first corrected beat | 16624 / P + 370 = 4,526 | 4,417 | `+test=latency` |
-| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 43,143 standard cells | sign-off `placement` |
+| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 42,284 standard cells | sign-off `placement` |
 | DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS matches every pin and port | sign-off `drc`, `lvs` |
 
 The sign-off timed the layout flat: the block is one level, and its hand-off views
@@ -44,16 +46,18 @@ The sign-off timed the layout flat: the block is one level, and its hand-off vie
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of continuous integration: the steps of `make test`, one by one, with their count (about 10 minutes) |
+| `bash .ci/run` | the test command of continuous integration: the steps of `make test`, one by one, with their count |
 | `make test` | the same steps in one make call |
 | `make model-test` | self-test of the reference model |
 | `make bench` | the sign-off's lock, design and testbench checks (12 runs) |
+| `make unit` | the unit testbenches in `tests/unit` |
 | `make coverage` | the sign-off's line and branch coverage of the testbench |
 | `make mutants` | the sign-off's mutant check |
 | `make place` | synthesis, floorplan, scan insertion and placement |
 | `make final views` | clock tree, routing, GDS and the hand-off views in `build/flow/views` |
 | `make early` | the sign-off's early check of constraints on the placed layout |
 | `make check-floorplan` | the floorplan and scan targets on the placed layout |
+| `make event-hold` | no flop cleared by the core reset feeds the event holding register |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make scan-shift` | a pattern through all eight scan chains of the routed netlist |
 | `make xcheck` | four-state check that no control output is unknown after reset |
@@ -79,29 +83,32 @@ products go to `build/`.
 
 The whole sign-off of the hand-off layout gave SIGNOFF PASS, with 29 checks passed and none
 open, so `signoff/pending` and `tb/pending` are empty and absent. The project's own checks
-(scan shift, four-state reset check, idle power) pass on the same layout, and each was seen to
-fail on its bad input. The sign-off ran on the layout that `make final views` built from the
-committed scripts; `make signoff` as one command from an empty `build/` was not run end to
-end, but continuous integration in a fresh clone rebuilt the synthesis and placement bit for
-bit.
+(scan shift, four-state reset check, idle power, event holding register) pass on the same
+layout or RTL, and each was seen to fail on its bad input. The sign-off ran on the layout that
+`make views` built from the committed scripts.
 
-The RTL was frozen at commit `c70a7cf` after the idle power fix, and the outline was derived
-from its netlist and fixed in `flow/outline.mk`. Since then the RTL has not changed. Open
-points and estimates:
+The outline was derived from the netlist of the RTL frozen at `c70a7cf` and fixed in
+`flow/outline.mk`. A second review of the plan then led to one RTL change (`6c39e18`, nine
+event flops without reset) and to timing `hresetn` as an AHB-Lite input, both within the same
+outline (`doc/design_review.rst`, DR-12 to DR-15, and `runs/review-2.rst`). Open points and
+estimates:
 
 - The SPEF of the slow and fast corners carries the same RC, because the kit's extraction rules
   have one model. The sign-off scales it by 1.12 and 0.88 for its own corners.
 - The IR drop is the block's own share, fed at every TopMetal1 pin. The chip's drop down to
   those pins comes on top (see `doc/integration.rst`).
 - Idle and busy power rest on a zero-delay gate-level run, so glitch power is not counted.
-- Four mutants of the "all" draw survive because no port shows what they change; they are listed
-  in `doc/verification.rst`.
+- Three mutants of the "all" draw and two of the control draw survive because no port shows
+  what they change; they are listed in `doc/verification.rst`.
 - `bch_syndrome` can read `result_rest` past its end in a cycle where the value is not used.
   Synthesis warns of it, and the equivalence check lets that read take any value.
 - The crossing of `hresetn` into the AHB-Lite port flops, which clear on the raw reset so that
   the port answers in the first cycle after reset, is listed with a reason and not verified by
-  the sign-off's crossing check. The `fabric_reset` run of the testbench covers its behaviour.
-- The block places about 43,000 cells against the specification's estimate of 30,000, even at
+  the sign-off's crossing check. `hresetn` must rise synchronously to `hclk`, and the sign-off
+  times recovery and removal at those flops. The `fabric_reset` run covers the behaviour.
+- A core reset asserted next to the `clk` edge of a status acceptance may keep or lose that
+  sector's event (never a torn one). Which of the two happens is not defined.
+- The block places about 42,000 cells against the specification's estimate of 30,000, even at
   the smallest Chien parallelism (`runs/sizing-p.rst`).
 - P = 4 halves the throughput of the planned P = 8: one corrected sector every 4,178 cycles
   instead of 2,100. The limits are written in terms of P and are met.
