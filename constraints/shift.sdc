@@ -1,4 +1,4 @@
-# bch_decoder scan shift mode
+# bch_decoder scan shift mode, and scan capture through capture.sdc
 
 # Clocks
 # The tester shifts both domains at 25 MHz.
@@ -19,12 +19,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# Scan shift is on, so every flop takes its scan input and the clock gates are open.
-set_case_analysis 1 [get_ports scan_en]
+if {[info exists scan_capture]} {
+    # Capture: every flop takes its functional input and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Scan shift is on, so every flop takes its scan input and the clock gates are open.
+    set_case_analysis 1 [get_ports scan_en]
+}
 # Test mode bypasses the reset synchronizers and holds the SRAMs disabled.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds both resets released during shift. With the synchronizers bypassed they
-# reach every flop, and a reset there would clear the chains.
+# The tester holds both resets released during shift and capture. With the synchronizers
+# bypassed they reach every flop, and a reset there would clear the chains.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports hresetn]
 

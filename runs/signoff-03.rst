@@ -64,3 +64,14 @@ idle-power`` gave 9.9 % (1.62 mW idle against 16.31 mW busy, typical corner, wit
 delays). Each failed on its bad input. The extraction rules have one model, which the sign-off
 scales by 1.12 and 0.88, and the power comes from a run without cell delays, so both are
 estimates.
+
+Capture mode
+------------
+
+After this run a third mode, ``capture`` (``scan_en`` 0, ``test_mode`` 1, both clocks at 40 ns),
+was added to the configuration. ``signoff run --only`` with the timing, constraint, crossing,
+clock and electrical checks and ``--record`` then passed on the same layout (10 checks, 51
+slack items) and renewed the figures that count timed endpoints and exceptions in
+``runs/signoff.csv``. In capture the worst setup slack is 6.63 ns at slow, on a crossing path
+bounded to one core period, and the worst hold slack is 0.078 ns at fast, the same ``scan_in[3]``
+path as in func and shift.

@@ -15,8 +15,8 @@ bch_decoder,bench_workload_sectors,28
 bch_decoder,cell_area_um2,896526
 bch_decoder,core_area_um2,3.09213e+06
 bch_decoder,die_area_um2,3.15235e+06
-bch_decoder,excepted_endpoints,80
-bch_decoder,exceptions,17
+bch_decoder,excepted_endpoints,114
+bch_decoder,exceptions,18
 bch_decoder,hold_slack_ns,0.078213
 bch_decoder,latency_cycles_over_search,261
 bch_decoder,max_delays_ns,24.166
@@ -25,5 +25,5 @@ bch_decoder,power_mw,15.9219
 bch_decoder,sector_cycles_over_search,0
 bch_decoder,setup_slack_ns,0.623074
 bch_decoder,synth_cells,33361
-bch_decoder,timed_endpoints,44954
+bch_decoder,timed_endpoints,62866
 bch_decoder,wire_length_um,2.92543e+06

@@ -19,9 +19,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Scan capture runs on the tester clocks of shift
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.45]
+
 # Port budgets of our own
 # The specification budgets the functional ports in functional mode only. The scan ports get
-# 40 % of their clock period, and in shift every port keeps at least the channel budget.
+# 40 % of their clock period, and in shift and capture every port keeps at least the channel
+# budget.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -32,7 +50,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
