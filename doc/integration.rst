@@ -201,11 +201,11 @@ must then fit its share.
 For flat timing with the netlist and SPEF, the macro's exceptions go with it. Paths between
 ``clk`` and ``hclk`` are bounded to 8.333 ns with clock latency ignored and have no hold check,
 and so do the paths from ``rst_n``. The path from ``hresetn`` into the ``clk`` domain is bounded
-to 15.833 ns from the port, which includes its 7.5 ns input delay. Keep these bounds rather than declaring the
-clocks asynchronous groups, so that the crossings stay timed. The hand-off SDC holds the
-functional constraints as written on the built tree. Its port delays refer to an internal
-register's clock pin for the mean arrival, so it applies only with the macro's netlist. The
-shift mode is ``constraints/shift.sdc``.
+to 15.833 ns from the port, which includes its 7.5 ns input delay. Keep these bounds rather
+than declaring the clocks asynchronous groups, so that the crossings stay timed. The hand-off
+SDC holds the functional constraints as written on the built tree. Its port delays refer to an
+internal register's clock pin for the mean arrival, so it applies only with the macro's
+netlist. The scan modes are ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
 
 Scan
 ----

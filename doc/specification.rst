@@ -741,8 +741,8 @@ While no round is open, a 9-bit holding register, which is never reset, follows 
 unit's ``evt_*`` fields. An accepted status word raises the request, which freezes the holding
 register until the acknowledge has come back. The fabric side takes the fields when it sees the
 request, updates the counters and ``IRQ_STATUS``, and acknowledges. Events come at most once
-every 256 core cycles, since a status word is offered only after its sector's 256 beats. A round trip takes about six cycles of each clock
-(estimate), which is 54 core cycles at the slowest ``hclk`` that the interface allows (one eighth
+every 256 core cycles, since a status word is offered only after its sector's 256 beats. A
+round trip takes about six cycles of each clock (estimate), which is 54 core cycles at the slowest ``hclk`` that the interface allows (one eighth
 of ``clk``). One holding register is therefore enough.
 
 Modes
@@ -763,10 +763,17 @@ Modes
      - scan shift at 25 MHz on both clocks
      - 1
      - 1
+   * - ``capture``
+     - scan capture at 25 MHz on both clocks
+     - 0
+     - 1
 
 The constraints of each mode hold ``scan_en`` and ``test_mode`` at these values by case
-analysis, and the clock periods of each mode are given under Timing budgets. In ``shift`` the clock gates pass the clock through their test enable, the reset
-synchronizers pass the raw resets, and the SRAMs are disabled.
+analysis, and the clock periods of each mode are given under Timing budgets. In ``shift`` the
+clock gates pass the clock through their test enable, the reset synchronizers pass the raw
+resets, and the SRAMs are disabled. ``capture`` differs from ``shift`` only in ``scan_en``, so
+every flop takes its functional input and the clock gates follow their enables. The tester
+holds both resets released in both test modes.
 
 
 Clock gating and idle power
@@ -968,7 +975,7 @@ and nets. Setup binds at the slow corner.
 
    * - Clock
      - Period (func)
-     - Period (shift)
+     - Period (shift, capture)
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``

@@ -26,7 +26,7 @@ at the typical corner, so they are estimates.
 | Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.078 ns | sign-off `slack` |
 | Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | sign-off `slack`, `crossings` |
 | `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met (+0.17 ns removal at fast, `runs/review-2.rst`) | sign-off `slack` |
-| Scan shift at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,197, 4 x 1,196 and 472 flops shift clean | sign-off `slack` (mode shift), `make scan-shift` |
+| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,197, 4 x 1,196 and 472 flops shift clean | sign-off `slack` (modes shift and capture), `make scan-shift` |
 | Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met from the mean clock arrival | sign-off `sdc`, `slack`, `clocks` |
 | Outline 1.3:1 at 46 % starting utilization | 1.3, 46 % | 1.3000, 45.9 %; die 2,024.16 x 1,557.36 um | `flow/outline.mk`, `make check-floorplan` |
 | Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | as specified | `make check-floorplan` |
