@@ -11,3 +11,4 @@ route-02b,bef378e26dd8,final,0.524,0.000,0.069,0,0,896424,P = 4; reserve of fast
 gating-a,e43c8c3ae43a,final,0.880,0.000,0.082,0,0,903190,unit clock gates; gates placed by the tree builder; idle 22.4 %; sign-off slack
 gating-b,e43c8c3ae43a,final,1.104,0.000,0.074,0,0,902962,gates clustered by the clock port; idle 10.2 %; ch3_tvalid port buffer folded by repair; sign-off slack
 signoff-03,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,second review: event fields without reset; hresetn timed on hclk; SIGNOFF PASS
+signoff-04,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,make signoff from an empty build in a fresh clone; capture mode; record within 2 %; SIGNOFF PASS

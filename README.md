@@ -10,8 +10,9 @@ on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register ba
 
 ![Routed layout](doc/images/bch_decoder.png)
 
-The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-03.rst`) and the
-project's own checks, and every target below is met.
+The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-03.rst`, and again
+from an empty build folder in `runs/signoff-04.rst`) and the project's own checks, and every
+target below is met.
 
 ## Targets and results
 
@@ -84,8 +85,11 @@ products go to `build/`.
 The whole sign-off of the hand-off layout gave SIGNOFF PASS, with 29 checks passed and none
 open, so `signoff/pending` and `tb/pending` are empty and absent. The project's own checks
 (scan shift, four-state reset check, idle power, event holding register) pass on the same
-layout or RTL, and each was seen to fail on its bad input. The sign-off ran on the layout that
-`make views` built from the committed scripts.
+layout or RTL, and each was seen to fail on its bad input. `make signoff` in a fresh clone with
+no `build/` folder rebuilt the same DEF and netlist byte for byte, passed the whole sign-off,
+including the comparison with the recorded figures, and ran the own checks, in 94 minutes on 8
+cores (`runs/signoff-04.rst`). Continuous integration (`bash .ci/run`, 12 steps) passed in a
+fresh clone with an empty `HOME` in 17 minutes.
 
 The outline was derived from the netlist of the RTL frozen at `c70a7cf` and fixed in
 `flow/outline.mk`. A second review of the plan then led to one RTL change (`6c39e18`, nine
