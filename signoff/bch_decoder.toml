@@ -106,22 +106,22 @@ scheme = "qualified"
 from = ["*u_cdc_config.hold", "*u_cdc_event.hold_*"]
 reason = "hold registers of the handshakes, loaded before the request rises and copied only on the synchronized request, so they are stable while they are read"
 
-# hresetn clears the AHB-Lite port flops directly so that the port answers in the first cycle
-# after reset. The synchronizer serves the rest of the register bank.
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-to = ["*u_regs.phase_*", "*u_regs.hreadyout", "*u_regs.hresp", "*u_regs.hrdata"]
-modes = ["func"]
-reason = "hresetn is released right after a rising hclk edge, as AHB-Lite requires, and has an input delay on hclk, so recovery and removal at these flops are timed"
-
-# In shift the synchronizers are bypassed and both resets are held released, so they cross
-# nothing there.
+# In the test modes the synchronizers are bypassed and both resets are held released, so they
+# cross nothing there.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that uses it"
+reason = "asserted and released asynchronously, and taken by a two-flop reset synchronizer"
+
+# hresetn is timed against hclk, so it clears the AHB-Lite port flops and the fabric reset
+# synchronizer as a synchronous input. It reaches clk only at the event crossing.
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cdc_event.u_fabric_reset_sync.u_sync.meta", "u_cdc_event.u_fabric_reset_sync.u_sync.q"]
+modes = ["func"]
+reason = "released synchronously to hclk, and into clk only through this two-flop reset synchronizer"
 
 # Power over the busy part of the sustained workload
 [power]
