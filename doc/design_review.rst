@@ -166,8 +166,10 @@ last column names the check that was then run on the design.
      - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires. It gets
        the AHB-Lite input budget, and recovery and removal are timed at every ``hclk`` flop
        that it clears. The RTL was already right for such a release and was not changed.
-     - The ``slack`` check of the sign-off (recovery and removal in func at both corners), and
-       ``+test=fabric_reset`` with accesses in the first three cycles after the release.
+     - The ``slack`` check of the sign-off (recovery and removal in func at both corners), its
+       ``crossings`` check (``hresetn`` synchronous at the port flops, one reset crossing into
+       ``clk``), and ``+test=fabric_reset`` with accesses in the first three cycles after the
+       release.
    * - DR-13
      - If a status word were offered before its sector's last beat, a status stall could be
        followed by two acceptances a few cycles apart. The event handshake, busy for at least

@@ -23,6 +23,12 @@ the 7.5 ns input delay. It is bounded to 7.5 + 8.333 ns from the port instead. O
 layout the same report gives 7.04 ns of recovery slack at slow and 0.17 ns of removal slack at
 fast, and the sign-off's ``slack`` check includes both.
 
+The sign-off's crossing search now takes ``hresetn`` as synchronous to ``hclk`` at the port
+flops and at the fabric reset synchronizer. The entry that had listed the port flops with a
+reason and without verification was dropped, and the one crossing left, into the ``clk`` reset
+synchronizer of the event handshake, is checked as a reset chain (``--only crossings``, 8 of 8
+items).
+
 DR-13, status spacing
 ---------------------
 

@@ -12,3 +12,4 @@ gating-a,e43c8c3ae43a,final,0.880,0.000,0.082,0,0,903190,unit clock gates; gates
 gating-b,e43c8c3ae43a,final,1.104,0.000,0.074,0,0,902962,gates clustered by the clock port; idle 10.2 %; ch3_tvalid port buffer folded by repair; sign-off slack
 signoff-03,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,second review: event fields without reset; hresetn timed on hclk; SIGNOFF PASS
 signoff-04,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,make signoff from an empty build in a fresh clone; capture mode; record within 2 %; SIGNOFF PASS
+signoff-05,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,final configuration: hresetn synchronous in the crossing entries; record compared; SIGNOFF PASS

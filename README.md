@@ -10,9 +10,9 @@ on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register ba
 
 ![Routed layout](doc/images/bch_decoder.png)
 
-The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-03.rst`, and again
-from an empty build folder in `runs/signoff-04.rst`) and the project's own checks, and every
-target below is met.
+The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-03.rst`, again from
+an empty build folder in `runs/signoff-04.rst`, and with the final configuration in
+`runs/signoff-05.rst`) and the project's own checks, and every target below is met.
 
 ## Targets and results
 
@@ -82,8 +82,8 @@ products go to `build/`.
 
 ## Status
 
-The whole sign-off of the hand-off layout gave SIGNOFF PASS, with 29 checks passed and none
-open, so `signoff/pending` and `tb/pending` are empty and absent. The project's own checks
+The whole sign-off of the hand-off layout with the committed configuration gave SIGNOFF PASS,
+with 30 checks passed and none open (`runs/signoff-05.rst`), so `signoff/pending` and `tb/pending` are empty and absent. The project's own checks
 (scan shift, four-state reset check, idle power, event holding register) pass on the same
 layout or RTL, and each was seen to fail on its bad input. `make signoff` in a fresh clone with
 no `build/` folder rebuilt the same DEF and netlist byte for byte, passed the whole sign-off,
@@ -106,10 +106,11 @@ estimates:
   what they change; they are listed in `doc/verification.rst`.
 - `bch_syndrome` can read `result_rest` past its end in a cycle where the value is not used.
   Synthesis warns of it, and the equivalence check lets that read take any value.
-- The crossing of `hresetn` into the AHB-Lite port flops, which clear on the raw reset so that
-  the port answers in the first cycle after reset, is listed with a reason and not verified by
-  the sign-off's crossing check. `hresetn` must rise synchronously to `hclk`, and the sign-off
-  times recovery and removal at those flops. The `fabric_reset` run covers the behaviour.
+- The AHB-Lite port flops clear on `hresetn` itself, so that the port answers in the first
+  cycle after reset. This holds only if the chip releases `hresetn` synchronously to `hclk`, as
+  AHB-Lite requires. The sign-off times recovery and removal at those flops against the
+  AHB-Lite input budget and checks the one crossing of `hresetn`, into a `clk` reset
+  synchronizer, as a reset chain.
 - A core reset asserted next to the `clk` edge of a status acceptance may keep or lose that
   sector's event (never a torn one). Which of the two happens is not defined.
 - The block places about 42,000 cells against the specification's estimate of 30,000, even at
