@@ -2,8 +2,8 @@ Whole sign-off with the final configuration
 ===========================================
 
 After ``hresetn`` was taken as an input synchronous to ``hclk`` in the crossing entries
-(``45a2622``), the whole ``signoff run signoff/bch_decoder.toml`` ran once more in the working tree, on the hand-off layout of
-``signoff-03`` and 8 cores, in 67 minutes. It compared its figures with ``runs/signoff.csv``
+(``45a2622``), the whole ``signoff run signoff/bch_decoder.toml`` ran once more in the working
+tree, on the hand-off layout of ``signoff-03`` and 8 cores, in 67 minutes. It compared its figures with ``runs/signoff.csv``
 and did not write them.
 
 .. code-block:: text
