@@ -14,6 +14,7 @@
     "rtl/bch_gf_square.sv",
     "rtl/bch_regs.sv",
     "rtl/bch_release.sv",
+    "rtl/bch_reset_mux.sv",
     "rtl/bch_reset_sync.sv",
     "rtl/bch_solver.sv",
     "rtl/bch_sram.sv",

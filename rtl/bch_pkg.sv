@@ -47,9 +47,9 @@ package bch_pkg;
     longint exponent;
     gf_t result;
     gf_t base;
-    exponent = e % GF_ORDER;
+    exponent = e % longint'(GF_ORDER);
     if (exponent < 0) begin
-      exponent = exponent + GF_ORDER;
+      exponent = exponent + longint'(GF_ORDER);
     end
     result = gf_t'(1);
     base = gf_t'(2);

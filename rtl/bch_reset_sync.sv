@@ -16,6 +16,11 @@ module bch_reset_sync (
   );
 
   // scan needs the reset pin driven from outside
-  assign rst_n_out = test_mode ? rst_n_in : released;
+  bch_reset_mux u_bypass (
+    .select(test_mode),
+    .released(released),
+    .bypass(rst_n_in),
+    .rst_n(rst_n_out)
+  );
 
 endmodule

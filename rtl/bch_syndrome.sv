@@ -138,6 +138,7 @@ module bch_syndrome
   logic        result_clock_on;
   logic        result_clk;
   logic [SYNDROMES-5:0][GF_M-1:0] result_rest;
+  logic [3:0][GF_M-1:0] rest_chunk;
   logic [3:0][GF_M-1:0] result_head;
   logic [1:0]  shift_count;
   logic        syn_pending_next;
@@ -475,6 +476,15 @@ module bch_syndrome
     end
   end
 
+  // The last shift leaves the head as it is, so the select stays inside the rest.
+  always_comb begin
+    case (shift_count)
+      2'd0:    rest_chunk = result_rest[3:0];
+      2'd1:    rest_chunk = result_rest[7:4];
+      default: rest_chunk = result_rest[11:8];
+    endcase
+  end
+
   bch_clock_gate u_head_gate (
     .clk(clk),
     .enable(result_clock_on),
@@ -487,8 +497,8 @@ module bch_syndrome
       result_head <= '0;
     end else if (result_load) begin
       result_head <= syndrome[3:0];
-    end else if (syn_shift & syn_pending) begin
-      result_head <= result_rest[4*shift_count+:4];
+    end else if (syn_shift & syn_pending & (shift_count != 2'd3)) begin
+      result_head <= rest_chunk;
     end
   end
 

@@ -15,3 +15,13 @@ module sg13g2_slgcp_1 (
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// Behavioural model of the kit's multiplexer cell for the unit benches
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+  assign X = S ? A1 : A0;
+endmodule

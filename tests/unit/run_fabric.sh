@@ -35,10 +35,10 @@ run_bench() {
 }
 
 build_bench tb_bch_regs "$rtl/bch_pkg.sv" "$cell_model" "$rtl/bch_clock_gate.sv" "$rtl/bch_sync.sv" \
-  "$rtl/bch_reset_sync.sv" "$rtl/bch_regs.sv"
+  "$rtl/bch_reset_mux.sv" "$rtl/bch_reset_sync.sv" "$rtl/bch_regs.sv"
 run_bench tb_bch_regs regs
 
-build_bench tb_bch_cdc "$rtl/bch_sync.sv" "$rtl/bch_reset_sync.sv" "$rtl/bch_cdc_config.sv" "$rtl/bch_cdc_event.sv"
+build_bench tb_bch_cdc "$cell_model" "$rtl/bch_sync.sv" "$rtl/bch_reset_mux.sv" "$rtl/bch_reset_sync.sv" "$rtl/bch_cdc_config.sv" "$rtl/bch_cdc_event.sv"
 
 # nominal periods, drifting and jittered periods, the slowest fabric clock and a fast one
 run_bench tb_bch_cdc cdc_nominal +clk_half=4166 +hclk_half=8333
