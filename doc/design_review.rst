@@ -1,10 +1,10 @@
 Design review
 =============
 
-Before design work began, the plan was reviewed by reviewers who had no part in it. Working
-from the requirements and the plan alone, they took concrete cases through it step by step,
-recomputed its budgets and reported only the faults that they could show with a failing case,
-and the specification carries the fix for each of them.
+Before design work began, the plan was reviewed by reading it against the requirements. The
+review took concrete cases through the plan step by step, recomputed its budgets and reported
+only the faults that it could show with a failing case, and the specification carries the fix
+for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ and the specification carries the fix for each of them.
        fabric chain.
      - The scan stitching report, and the scan shift simulation through every chain.
 
-The reviewers also worked through these and found them consistent:
+The review also worked through these and found them consistent:
 
 - the latency table (2,365 cycles against 2,448),
 - that four streaming channels never starve the Chien array,
@@ -143,9 +143,9 @@ A later change to the architecture gets the same review.
 Second review
 -------------
 
-A second review of the plan, again from the requirements and the plan alone, found the four
-cases below. Each held for the plan as written. Nothing was run by the reviewers, and the
-last column names the check that was then run on the design.
+A second review of the plan, again by reading it against the requirements, found the four
+cases below. Each held for the plan as written. The review itself ran nothing, and the last
+column names the check that was then run on the design.
 
 .. list-table::
    :header-rows: 1
