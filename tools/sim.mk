@@ -5,7 +5,8 @@ XCHECK_BUILD ?= build/xcheck
 XCHECK_SEED ?= 1
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 XCHECK_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v scripts/gatesim/sg13g2_slgcp_1.v
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v scripts/gatesim/sg13g2_slgcp_1.v \
+  scripts/gatesim/sg13g2_mux2_2.v
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # $(1): folder, $(2): RTL files
