@@ -18,6 +18,7 @@ help:
 	@echo "make test          checks that continuous integration runs"
 	@echo "make model-test    reference model self-test"
 	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make lint          Verilator lint of the RTL against the written waivers"
 	@echo "make bench         lock, design and testbench checks of the sign-off"
 	@echo "make unit          unit testbenches of the solver, Chien array, syndrome unit, crossings and registers"
 	@echo "make coverage      the sign-off's line and branch coverage of the testbench"
@@ -57,7 +58,7 @@ early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
+test: model-test lint lint-bad bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks
 signoff: $(VIEWS_STAMP)

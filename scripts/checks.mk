@@ -58,3 +58,30 @@ event-hold-bad:
 	! $(event_hold_check) --rtl-root build/event_hold > build/event_hold/check.log 2>&1
 	cat build/event_hold/check.log
 	grep -q '^EVENT HOLD CHECK FAIL: 4 flops cleared by core_rst_n reach the hold register' build/event_hold/check.log
+
+# Lint of the RTL against the waivers in tests/lint
+LINT_BUILD ?= build/lint
+LINT_WAIVERS = tests/lint/waivers.vlt
+LINT_CELLS = $(sort $(wildcard tests/lint/cells/*.sv))
+# $(1): command file, $(2): prefix of the paths in design.json (the folder of a copy, or empty)
+lint_files = mkdir -p $(dir $(1)) && python3 -c 'import json, sys; d = json.load(open("design.json")); \
+  print("--top-module", d["top"]); [print("+incdir+" + sys.argv[1] + i) for i in d["inc"]]; \
+  [print(sys.argv[1] + f) for f in d["files"]]' '$(2)' > $(1)
+lint_run = verilator --lint-only -Wall $(LINT_WAIVERS) $(LINT_CELLS) -f $(1)
+
+.PHONY: lint lint-bad
+lint:
+	$(call lint_files,$(LINT_BUILD)/files.f,)
+	$(call lint_run,$(LINT_BUILD)/files.f)
+
+# A copy with the middle rest chunk of the syndrome unit sliced too wide must fail on that one line
+lint-bad:
+	rm -rf $(LINT_BUILD)/bad && mkdir -p $(LINT_BUILD)/bad
+	cp -r rtl $(LINT_BUILD)/bad/
+	patch -s -d $(LINT_BUILD)/bad -p1 < tests/cases/lint_bad.patch
+	$(call lint_files,$(LINT_BUILD)/bad/files.f,$(LINT_BUILD)/bad/)
+	! $(call lint_run,$(LINT_BUILD)/bad/files.f) > $(LINT_BUILD)/bad/lint.log 2>&1
+	cat $(LINT_BUILD)/bad/lint.log
+	test "$$(grep -c '^%Warning-' $(LINT_BUILD)/bad/lint.log)" = 1
+	grep -q '^%Warning-WIDTHTRUNC: $(LINT_BUILD)/bad/rtl/bch_syndrome.sv:[0-9]*:[0-9]*: ' $(LINT_BUILD)/bad/lint.log
+	grep -q 'rest_chunk = result_rest\[8:4\];' $(LINT_BUILD)/bad/lint.log
