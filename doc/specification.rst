@@ -775,6 +775,15 @@ resets, and the SRAMs are disabled. ``capture`` differs from ``shift`` only in `
 every flop takes its functional input and the clock gates follow their enables. The tester
 holds both resets released in both test modes.
 
+``test_mode`` is static. It may change only while ``rst_n`` and ``hresetn`` are both low, so
+both inputs of each reset bypass are low and every domain stays in reset across the change. The
+bypass is one kit multiplexer cell (``sg13g2_mux2_2`` behind ``bch_reset_mux``) rather than a
+choice that synthesis builds, because a multiplexer of separate gates can pulse when its select
+and an arm move together, and such a pulse would clear a whole domain. There are three, in
+``u_core_reset``, ``u_fabric_reset`` and ``u_cdc_event.u_fabric_reset_sync``. The mode
+constraints hold ``test_mode`` by case analysis, and the top-level testbench holds it at 0
+throughout.
+
 
 Clock gating and idle power
 ---------------------------

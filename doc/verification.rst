@@ -118,7 +118,73 @@ Own checks
      - ``make event-hold``
      - ``make event-hold-bad`` (a copy of the RTL with the event fields taken from the status
        flops of the release unit, ``tests/cases/event_hold_bad.patch``)
+   * - Verilator lint (``-Wall``) of the RTL, every warning waived with a reason or failing
+     - ``make lint``
+     - ``make lint-bad`` (a copy of the RTL with one rest chunk of the syndrome unit sliced one
+       entry too wide, ``tests/cases/lint_bad.patch``)
 
 Unit testbenches of the arithmetic units, the datapath units and the fabric side are in
 ``tests/unit`` (``run_units.sh``, ``run_control.sh``, ``run_fabric.sh``). They were written
 with the units, and ``make unit`` runs all three in continuous integration (about 7 minutes).
+
+Warnings of synthesis and lint
+------------------------------
+
+Synthesis of the current RTL gives two warnings. One counts the instantiated clock gate cells,
+which are on the list of cells that synthesis may not infer. The other (FLOW-064) says that in
+its own runs from power-up, with no reset applied, 41 clock gate enables are unknown in the
+gates where the RTL has a value, because an unknown select (from ``fill_pointer`` and 162 other
+flops) chooses between equal arms. Nothing is changed for it. Those flops are cleared by the
+core or fabric reset, which synthesis does not follow through the multiplexer cell of the reset
+bypass (the report goes away when the bypass is written as an expression), and no check runs
+the gates from power-up in four states. The gate-level runs start from random, zero or all-ones
+states in two states, and ``make xcheck`` judges outputs only once both resets have been
+asserted.
+
+Two earlier warnings were fixed in the RTL. The syndrome unit read ``result_rest`` past its end
+on the last shift of a sector (SV-276). A case over the three chunks now selects the rest, and
+the last shift leaves the head as it is, so the equivalence check proves the placed netlist with
+the reference's unknown values free rather than taking them as any value. Synthesis also warned
+that a choice in front of a reset might be built of gates (MAP-008). The only such choices are
+the three reset bypasses, in ``u_core_reset``, ``u_fabric_reset`` and
+``u_cdc_event.u_fabric_reset_sync``. The earlier netlist had already mapped each to one
+``sg13g2_mux2_1``, but nothing held it there, so each bypass is now an instantiated
+``sg13g2_mux2_2`` behind ``bch_reset_mux`` (see Modes in the specification). The layout keeps
+all three as multiplexer cells and resizes only the one in the event crossing.
+
+``make lint`` runs Verilator with ``-Wall`` over the RTL files of ``design.json``. Stubs give the
+pins of the clock gate, the multiplexer cell and the SRAM, so every module is elaborated. Any
+warning fails the check unless ``tests/lint/waivers.vlt`` waives it, and each waiver names its
+file and the exact message, so a new warning of the same kind still fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Warning
+     - Module
+     - Reason
+   * - UNUSEDSIGNAL ``scan_in``
+     - ``bch_decoder``
+     - The chains are stitched in the layout, and the RTL ties ``scan_out`` low.
+   * - UNUSEDSIGNAL ``haddr[1:0]``
+     - ``bch_regs``
+     - Only word transfers are served.
+   * - UNUSEDSIGNAL ``htrans[0]``
+     - ``bch_regs``
+     - NONSEQ and SEQ start a transfer alike.
+   * - UNUSEDSIGNAL ``hwdata[31:5]``
+     - ``bch_regs``
+     - No register holds a bit above 4, and a counter write clears the counter whatever the data.
+   * - UNUSEDPARAM ``SECTOR_WORDS``
+     - ``bch_pkg``
+     - Only the testbench reads it.
+   * - SYNCASYNCNET ``fabric_rst_n``
+     - ``bch_decoder``
+     - ``ahb_hreadyout`` reads the synchronized fabric reset as data on purpose. That reset falls
+       only while ``ahb_hreadyout`` is itself in reset, and rises on ``hclk``.
+   * - UNUSEDSIGNAL, UNDRIVEN
+     - the cell stubs
+     - The stubs carry only the pins.
+
+The two WIDTHEXPAND warnings of the package's exponent reduction were fixed by doing it in 64
+bits, which changes no value.
