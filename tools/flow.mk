@@ -21,10 +21,10 @@ define run_synthesis
 endef
 
 # Stock flow on the router
-# $(1): targets of the stock Makefile
+# $(1): targets of the stock Makefile, $(2): its work folder, by default the flow's own
 define run_layout_flow
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	  WORK_HOME=$(abspath $(FLOW_BUILD)/orfs) OPENROAD_EXE=$(LAYPNR) \
+	  WORK_HOME=$(abspath $(or $(2),$(FLOW_BUILD)/orfs)) OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(FLOW_THREADS) $(1)
 endef
 
@@ -33,6 +33,12 @@ endef
 define run_layout_script
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit -no_splash $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 endef
+
+# Repair options of the ECO stage
+# Setup repair moves no other cell and places nothing again, and hold repair pads only the ends
+# that miss the margin.
+ECO_SETUP_OPTIONS ?= -skip_cell_moves -skip_placing_again
+ECO_HOLD_OPTIONS ?= -hold_missed_only
 
 # Equivalence of the placed netlist with the RTL
 # The scan outputs are left out and scan_en is held at 0, because the chains
