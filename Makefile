@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -66,5 +67,5 @@ signoff: $(VIEWS_STAMP)
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad
 
 # The README's picture, made from the routed layout's image
-readme-image: $(FINAL_STAMP)
-	convert $(FINAL_DIR)/$(DESIGN_NAME).png -resize 480x -colors 64 doc/images/bch_decoder.png
+readme-image: $(ECO_STAMP)
+	convert $(ECO_DIR)/$(DESIGN_NAME).png -resize 480x -colors 64 doc/images/bch_decoder.png

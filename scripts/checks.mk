@@ -2,11 +2,11 @@
 
 DESIGN_NAME ?= bch_decoder
 FLOW_BUILD ?= build/flow
-SCAN_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).v
+SCAN_NETLIST ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).v
 SCAN_REPORT ?= $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/scan_chains.rpt
-POWER_NETLIST ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).v
-POWER_SDC ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).sdc
-POWER_SPEF ?= $(FLOW_BUILD)/final/$(DESIGN_NAME).spef
+POWER_NETLIST ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).v
+POWER_SDC ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).sdc
+POWER_SPEF ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).spef
 POWER_BUILD ?= build/power
 
 .PHONY: scan-shift scan-shift-broken idle-power idle-power-bad

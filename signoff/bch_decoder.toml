@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/bch_decoder.v"
-def = "build/flow/final/bch_decoder.def"
-gds = "build/flow/final/bch_decoder.gds"
+def = "build/flow/eco/bch_decoder.def"
+gds = "build/flow/eco/bch_decoder.gds"
 
 # Modes
 [[mode]]
@@ -128,3 +128,28 @@ reason = "released synchronously to hclk, and into clk only through this two-flo
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Hand-off views in views/, copied there by make release-views
+[[rebuilt]]
+committed = "views/bch_decoder.lef"
+built = "build/flow/views/bch_decoder.lef"
+
+[[rebuilt]]
+committed = "views/bch_decoder_slow.lib"
+built = "build/flow/views/bch_decoder_slow.lib"
+
+[[rebuilt]]
+committed = "views/bch_decoder_fast.lib"
+built = "build/flow/views/bch_decoder_fast.lib"
+
+[[rebuilt]]
+committed = "views/bch_decoder_func.sdc"
+built = "build/flow/views/bch_decoder_func.sdc"
+
+[[rebuilt]]
+committed = "views/bch_decoder_shift.sdc"
+built = "build/flow/views/bch_decoder_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bch_decoder_capture.sdc"
+built = "build/flow/views/bch_decoder_capture.sdc"
