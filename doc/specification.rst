@@ -726,7 +726,8 @@ Crossings
 ~~~~~~~~~
 
 Every single-bit crossing goes through ``bch_sync``, two flops. No chain of stages is shared
-and nothing else reads a first stage.
+and no logic reads a first stage. In the netlist a first stage also drives the scan input of the
+next flop of its chain, which functional mode holds off.
 
 The configuration crossing (``bch_cdc_config``) is a four-phase handshake from the fabric to the
 core. The fabric side loads ``cfg_enable`` into a holding register and raises a request. The

@@ -6,8 +6,8 @@ layout as the sign-off does, times the three modes at the slow and fast corners,
 setup, hold, slew, capacitance and fanout by sizing and buffering alone, legalizes and routes
 the changed cells again, and writes a new database, DEF, netlist, SPEF and GDS into
 ``build/flow/eco``. We tried the stage on tightened constraints first (``make eco-tight``), and
-then ran it with the committed ones. Both runs started from the hand-off layout of the sources
-``b761d0136100`` and used 4 threads.
+then ran it with the committed ones. Both runs started from the hand-off layout built at
+commit ``ad38cb0`` and used 4 threads.
 
 Trial constraints
 -----------------
@@ -98,8 +98,8 @@ violation. Wire grew by 780 um and vias by 571, and standard-cell area from 903,
 905,003 um2 (fill left out).
 
 The stage's logic check passed: every new cell is a buffer, every resized cell keeps its
-function, and every input of an old cell is driven from its old source. eqcheck proved the
-new netlist equal to the RTL in 27 s, with ``scan_en`` at 0, and the scan shift simulation
+function, and every input of an old cell is driven from its old source. The equivalence check
+proved the new netlist equal to the RTL in 27 s, with ``scan_en`` at 0, and the scan shift simulation
 passed on all eight chains of the new netlist.
 
 Two more runs gave the same database, DEF, netlist, SPEF, change list and timing, byte for
