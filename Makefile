@@ -8,6 +8,8 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/paths.mk
+include scripts/mtbf.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -29,6 +31,14 @@ help:
 	@echo "make xcheck        four-state check that no control output is unknown after reset"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed netlist"
 	@echo "make idle-power    idle against busy standard-cell power on the routed netlist"
+	@echo "make eco           timing ECO on the routed database, every mode at slow and fast"
+	@echo "make eco-tight     the same ECO on tightened functional constraints (tests/cases/eco_tight)"
+	@echo "make model-check   Liberty models against flat timing of the layout, both corners"
+	@echo "make release-views copy the LEF, Liberty and SDC views into views/"
+	@echo "make release-sums  SHA-256 of the GDS, netlist and SPEF of the release"
+	@echo "make worst-paths   worst three paths of each class at the sign-off corners"
+	@echo "make unit-image    placement picture with the units in colours, and heat-maps"
+	@echo "make mtbf          synchronizer MTBF from ngspice runs of the flop at the slow corner"
 	@echo "make signoff       every level to GDS and the whole sign-off"
 
 # Reference model
