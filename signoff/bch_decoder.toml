@@ -123,11 +123,12 @@ to = ["u_cdc_event.u_fabric_reset_sync.u_sync.meta", "u_cdc_event.u_fabric_reset
 modes = ["func"]
 reason = "released synchronously to hclk, and into clk only through this two-flop reset synchronizer"
 
-# Power over the busy part of the sustained workload
+# Power over the busy window of the sustained workload, or over the idle one with
+# -D power_from=idle_start_ns -D power_to=idle_end_ns
 [power]
 workload = "test=workload"
-from_ns = "busy_start_ns"
-to_ns = "busy_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Hand-off views in views/, copied there by make release-views
 [[rebuilt]]
@@ -153,3 +154,7 @@ built = "build/flow/views/bch_decoder_shift.sdc"
 [[rebuilt]]
 committed = "views/bch_decoder_capture.sdc"
 built = "build/flow/views/bch_decoder_capture.sdc"
+
+[vars]
+power_from = "busy_start_ns"
+power_to = "busy_end_ns"
