@@ -841,10 +841,10 @@ Scan
 
 Every flop is a scan flop, stitched into 8 chains after the first global placement, by location.
 Chains 0 to 6 hold the core registers and are equal within one flop. Chain 7 holds the fabric
-registers, about 400 flops against about 960 on each core chain (estimate, from about 7,100
-flops in all). No chain crosses a clock domain, so no lockup latch is needed. No chain ends on
+registers, 472 flops against 1,196 or 1,197 on each core chain (8,847 flops in all, from the
+stitching report of the hand-off layout). No chain crosses a clock domain, so no lockup latch is needed. No chain ends on
 the first stage of a synchronizer, because a first stage may feed only its next stage and a
-chain end drives ``scan_out``. A full load takes about 960 shift cycles, 38 us at 25 MHz.
+chain end drives ``scan_out``. A full load takes 1,197 shift cycles, 47.9 us at 25 MHz.
 
 The chains are checked by a scan shift simulation through every chain on the routed netlist.
 
@@ -914,17 +914,67 @@ side, which leaves the router a channel for its 141 signals (76 inputs, 64 outpu
 clock) and the ties of its other 207 inputs. Each buffer's capture, write and control registers
 form a row just beyond the halo, along the pin edge.
 
-The data flows from north to south through the middle. The syndrome units sit under the north
-gap, the solver below them, the Chien array at the centre, and correction and release above the
-south gap. Channels 2 and 3 send their bytes south over one pipeline register to their
-assembly registers beside their SRAMs, so 9 wires per channel travel about 1.1 mm instead of 64.
-The register bank sits along the west edge beside its pins.
+The plan above has the data flow from north to south through the middle. The placer holds
+only the SRAMs, halos and pins fixed and spreads everything else at one target density of 0.55,
+with no region of its own. The picture below (``runs/paths-01.rst``, the routed layout of
+``ad38cb0``) shows each unit in its own colour. Registers, clock gates and SRAMs are found by
+their instance names, and logic takes the unit of the register that it feeds.
 
-The Chien array is where routing decides closure. Its 255 coefficient flops sit in the middle
-of the array with the columns around them, and the array is kept below about 55 % local density
-by a placement region or soft blockages, so that its XOR trees can route. At P = 8 the array is
-about 210,000 um2 of cells (estimate), so it needs a region of about 380,000 um2, some 620 um
-on a side.
+.. figure:: images/placement_units.png
+
+   Units of the routed layout. The diamonds are the 98 clock gates.
+
+The data enters at the channel pins in the north gap and turns clockwise through the die. The
+syndrome units fill the north-west, channels 0 and 1 under the north SRAM row and channels 2
+and 3 below them at mid-height. Their syndrome buses run east to the solver, which takes the
+north-east, 0.6 to 1.2 mm from the units' centres. The Chien array sits below the solver, east
+of the centre, and its results go west about 0.7 mm to the correction unit above the south
+gap. The release unit fills the gap itself and drives the south pins. Each buffer keeps its
+capture and write registers in a row along its SRAM's pin edge, and the assembly registers of
+channels 2 and 3 sit just above the south halos. The register bank and the crossings sit
+against the west edge next to the AHB-Lite pins, and the clock gates form a grid of eight
+columns beside the ``clk`` port.
+
+The logic forms a single clump. Its local density is 50 to 80 % in 25 um bins, against a mean
+of 38 % over the area left for cells (903,843 um2 of standard cells in 2.37 mm2), and the
+corners between the south halos and the logic stay almost empty. A global route of the same
+nets with the flow's layer reserve ends without overflow, with 49.6 % of Metal2 and 39.1 % of
+Metal3 in use. The hottest areas are the east half of the Chien array, the correction unit
+above the south gap, and the place where syndrome unit 2 meets the buffer 2 registers. The
+vertical stripes of the congestion map are the via stacks of the TopMetal1 straps.
+
+.. figure:: images/placement_density.png
+
+   Placement density in 25 um bins.
+
+.. figure:: images/routing_congestion.png
+
+   Global routing congestion with the flow's layer reserve.
+
+The timing of this placement is met with margin (``runs/paths-01.rst``). The worst setup path
+(+1.21 ns at the slow corner) runs from a channel's ``tvalid`` or ``tlast`` into the clock gate
+of its syndrome unit. After the 3.8 ns port budget that wake term crosses 1.5 to 1.8 mm in 8
+cells to the gate cluster on the west edge, and the gate is clocked 1.0 to 1.4 ns ahead of the
+registers. Reads from the SRAMs take 6.78 ns from clock to output at the slow corner and pass
+with +1.70 ns, because the SRAM clocks are 1.2 ns early and the read registers sit within
+0.3 mm. The tightest SRAM figure is hold at the data inputs (+0.19 ns at the fast corner).
+
+We would change the floorplan next in these ways:
+
+1. Give the four syndrome unit clock gates slots just below the north gap, on their own branch
+   of the free clock. They are the only gates whose wake term comes from a port. The branch
+   grows by about 1 mm for four gates, and the idle power check would have to confirm it.
+2. Give the Chien array a region of about 250,000 um2 reaching into the empty south-east
+   corner. The array (137,000 um2 of cells at P = 4) sits at the same local density as the rest,
+   and its east half is the hottest spot of the congestion map. The region would hold it at the
+   55 % that suits its XOR trees and keep it on the way from the solver to the correction unit.
+3. Bound the release unit's output registers next to the south gap. The status outputs keep
+   +2.33 ns, but their paths run 0.8 to 0.9 mm on the edge with the tightest output budget.
+4. Put the input buffers of the longest port nets at their pins. ``scan_in[5]``, ``scan_in[6]``
+   and ``ch2_tlast`` carry 0.19 to 0.23 pF from the pin to their first buffer, which the Liberty
+   models can only lump into the pin capacitance.
+
+The SRAM corners and the buffer rows stay as they are.
 
 .. list-table:: Pins by edge
    :header-rows: 1
