@@ -8,8 +8,10 @@ clock of 120 MHz, a fabric clock of 60 MHz with an AHB-Lite bus on it, two reset
 pair fed from TopMetal2, and its neighbours on the sides given below. Behaviour at the ports and
 registers is given in the interface description.
 
-Figures come from the hand-off build at commit ``6b08824`` (RTL frozen at ``c70a7cf``) and from
-the whole sign-off run of ``runs/signoff-02.rst``, unless another run is named.
+Figures come from the hand-off layout of release 1.0 (``doc/release.rst``), built by ``make
+views`` through the timing ECO, and from the whole sign-off run recorded in
+``runs/signoff-06.rst``, unless another run is named. The views that integration takes are
+committed in ``views/``.
 
 Outline and pins
 ----------------
@@ -19,10 +21,15 @@ The outline is fixed. Coordinates are in um from the macro origin at the lower l
 =============================  ==============================================================
 die (macro outline)            2,024.16 x 1,557.36 um
 core                           2,004.96 x 1,542.24 um at (9.6, 7.56), aspect 1.3000
-utilization at the floorplan   45.90 % (33,377 synthesized cells and four SRAMs)
+utilization at the floorplan   45.90 % (33,377 synthesized cells and four SRAMs, at the RTL
+                               freeze that fixed the outline)
 SRAMs                          784.48 x 191.34 um in the core corners, R0 in the north row and
                                MX in the south row, with a 40 um halo on the pin side
 =============================  ==============================================================
+
+Every pin, with its layer and shape, is in the abstract ``views/bch_decoder.lef``. The table
+gives the spans that the abstract holds. Pins are placed in the order given, at the pitch given,
+from the first centre.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -78,11 +85,11 @@ are vertical TopMetal1 straps, 3.2 um wide, over the full core height. There are
 across the macro and drop vias onto each strap of both nets, at intervals along its length.
 
 The specification gives the macro 2 % static drop per rail, 24 mV at 1.2 V, as its share of
-the chip's drop, since the drops of the two levels add. In ``signoff-02`` the macro drew 15.8 mW
-over the busy window of the sustained workload at the typical corner, and its static drop was
-0.45 mV (0.04 %) on ``VSS`` and 0.41 mV (0.03 %) on ``VDD``. That drop is an estimate, since each
-TopMetal1 strap was taken as an ideal supply along its whole length and the SRAMs are
-abstracts, so the drop inside them is not counted. If the chip holds the drop at the macro's
+the chip's drop, since the drops of the two levels add. In ``signoff-06`` the macro drew
+15.9 mW over the busy window of the sustained workload at the typical corner, and its static
+drop stayed under 0.1 % on each rail (the run record gives both). That drop is an estimate,
+since each TopMetal1 strap was taken as an ideal supply along its whole length and the SRAMs
+are abstracts, so the drop inside them is not counted. If the chip holds the drop at the macro's
 cells to 2 % overall, its grid may take up to about 23.5 mV per rail down to the macro's
 straps. A chip that feeds the straps at a few points only must add the drop along them.
 
@@ -104,26 +111,27 @@ Port      Functional  Shift   Setup        Hold         Pin capacitance
 Each port budget counts from the mean arrival of the clock at the macro's registers, not from
 the clock pin. The chip's clock tree must therefore reach the macro's clock pins earlier than
 the registers that talk to the macro, by the macro's insertion delay. The Liberty views give it
-as minimum and maximum clock tree paths, listed below at an input slew of about 0.1 ns for the
-rising edge. The means come from the report of the clock tree stage.
+as minimum and maximum clock tree paths, listed below at an input slew of 0.1 ns for the
+rising edge. The means at the registers come from the report of the clock tree stage, which
+estimates the wires before routing.
 
 ========  ======  ================  ================  ======================
 Clock     Corner  Earliest sinks    Latest sinks      Mean at the registers
                   (Liberty, ns)     (Liberty, ns)     (tree report, ns)
 ========  ======  ================  ================  ======================
-``clk``   slow    1.00              2.34              2.34
-``clk``   fast    0.44              1.02              1.03
-``hclk``  slow    0.82              0.89              0.90
-``hclk``  fast    0.37              0.40              0.40
+``clk``   slow    0.96              2.38              2.24
+``clk``   fast    0.43              1.01              0.99
+``hclk``  slow    0.79              0.82              0.81
+``hclk``  fast    0.34              0.38              0.36
 ========  ======  ================  ================  ======================
 
-The earliest ``clk`` sinks are the SRAM clock pins (1.07 to 1.18 ns at the slow corner) and
-the few flops on the free clock (synchronizers and the crossings), about 1.2 ns ahead of the
+The earliest ``clk`` sinks are the SRAM clock pins (0.97 to 1.19 ns at the slow corner) and
+the 23 flops on the free clock (synchronizers and the crossings), about 1.2 ns ahead of the
 rest. The SRAM lead helps their read path. Every clock gate sits in a cluster beside its clock
 port, so the trees behind the gates carry most of the latency. If the chip ignores the
 insertion delay, the channel inputs need hold after the pin edge for about the mean latency,
-and the outputs lose the same time from their budgets. With the tree balanced, a NAND interface register clocked at time T has
-3.8 ns from T to ``ch0_tdata``.
+and the outputs lose the same time from their budgets. With the tree balanced, a NAND
+interface register clocked at time T has 3.8 ns from T to ``ch0_tdata``.
 
 Resets
 ------
@@ -189,13 +197,15 @@ with the clock taken at the macro's mean register arrival. The minimum delay is 
      - 40 % of the period (6.67 ns, 16 ns in shift)
      - ``sg13g2_buf_4``, 10 fF
 
-``scan_en`` and ``test_mode`` are held constant in each mode. The resets are bounded to one
-core period (8.333 ns) from the pin inside the macro, with no hold check.
+``scan_en`` and ``test_mode`` are held constant in each mode. ``rst_n`` is bounded to one core
+period (8.333 ns) from the pin inside the macro, with no hold check, and ``hresetn`` has the
+AHB-Lite input budget against ``hclk``.
 
 With the Liberty views the chip times each full path through the macro's pin arcs, so no budget
 has to be stated there. The macro was closed with the uncertainties above and a 5 % early and
-late derate on cells and nets, and the chip should time the paths through its pins with no
-less. The budgets matter where the neighbours are closed apart from the macro, and each side
+late derate on cells and nets. The setup and hold arcs of the views already hold that derate on
+the paths inside, while the clock-to-output arcs hold none, so the chip applies its own cell
+derate to the macro's output arcs and no derate to its constraint arcs. The budgets matter where the neighbours are closed apart from the macro, and each side
 must then fit its share.
 
 For flat timing with the netlist and SPEF, the macro's exceptions go with it. Paths between
@@ -203,55 +213,238 @@ For flat timing with the netlist and SPEF, the macro's exceptions go with it. Pa
 and so do the paths from ``rst_n``. The path from ``hresetn`` into the ``clk`` domain is bounded
 to 15.833 ns from the port, which includes its 7.5 ns input delay. Keep these bounds rather
 than declaring the clocks asynchronous groups, so that the crossings stay timed. The hand-off
-SDC holds the functional constraints as written on the built tree. Its port delays refer to an
-internal register's clock pin for the mean arrival, so it applies only with the macro's
-netlist. The scan modes are ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
+SDC of each mode (see Hand-off views) holds these exceptions with every value resolved.
 
-Scan
-----
+Scan and test mode
+------------------
 
-All 8,838 flops are scan flops, stitched by location into eight chains. Chains 0 to 6 run on
+All 8,847 flops are scan flops, stitched by location into eight chains. Chains 0 to 6 run on
 ``clk`` and chain 7 on ``hclk``, and no chain crosses between the clocks. Shift runs at 25 MHz
-on both clocks with ``scan_en`` = ``test_mode`` = 1 and both resets held released (1). In test
-mode the reset synchronizers pass the raw resets and the SRAMs are held disabled. Chains shift
-on the rising edge of their clock, and the two tester clocks need not be aligned.
+on both clocks with ``scan_en`` = ``test_mode`` = 1 and both resets held released (1). Capture
+is the same with ``scan_en`` = 0. Chains shift on the rising edge of their clock, and the two
+tester clocks need not be aligned.
 
-=======  ========  =================================
-Chain    Clock     Length (stitching report)
-=======  ========  =================================
-0        ``clk``   1,196
-1 to 6   ``clk``   1,195 each
+=======  ========  =========================================
+Chain    Clock     Length (stitching report of the layout)
+=======  ========  =========================================
+0 to 2   ``clk``   1,197 each
+3 to 6   ``clk``   1,196 each
 7        ``hclk``  472
-=======  ========  =================================
+=======  ========  =========================================
 
-A full load takes 1,196 shift cycles, 47.84 us at 25 MHz.
+A full load takes 1,197 shift cycles, 47.88 us at 25 MHz. ``make scan-shift`` shifts a pattern
+through all eight chains of the routed netlist.
+
+``test_mode`` is static. It may change only while ``rst_n`` and ``hresetn`` are both low. In
+test mode the reset synchronizers pass the raw resets through one multiplexer cell each, and
+the clock gates pass the clock in shift through their test enable. ``test_mode`` also holds
+``A_MEN`` of every SRAM low, so the SRAMs ignore the patterns and their contents are neither
+read nor written by scan. Every ``A_BIST_*`` input of the SRAMs is tied to 0 inside the macro,
+so the macro has no memory BIST and the chip cannot reach one. The SRAM arrays are therefore not
+covered by scan, and a memory test needs the functional path (a sector written and read back
+through the streams).
+
+Power
+-----
+
+Both power figures come from the sustained workload of the testbench (``+test=workload``):
+four channels at full rate with 16 errors in every sector, then a long idle stretch with the
+channels enabled and no traffic. The busy window runs over the steady sectors and the idle
+window over 21 us of the idle stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Corner
+     - Busy
+     - Idle
+     - Idle / busy
+   * - sign-off power check: final netlist with its extracted parasitics, activity from a run
+       without cell delays (``runs/signoff-06.rst``)
+     - typical, 1.20 V, 25 C
+     - 15.94 mW
+     - 1.56 mW
+     - 9.8 %
+   * - ``make idle-power``: standard cells only, zero-delay activity
+     - typical, 1.20 V, 25 C
+     - 16.33 mW
+     - 1.59 mW
+     - 9.7 %
+
+The specification allows idle power of at most 15 % of busy, and both methods meet it. Neither
+counts glitches, so both are estimates. The clock tree is most of the idle figure (1.33 mW of
+1.56 mW), from the about 60 flops that stay on the free clocks and the roots of the gated trees.
+Leakage is 61 uW at the slow corner and 28 uW at the fast one (Liberty views).
+
+Synchronizer MTBF
+-----------------
+
+Every clock crossing and the release of each reset go through a two-flop synchronizer, and
+every one of its flops is ``sg13g2_sdfrbpq_1``. We estimate each synchronizer's mean time
+between failures as
+
+   MTBF = exp(t_r / tau) / (T_w x f_clock x f_data)
+
+where f_clock is the destination clock, f_data the rate of edges at the input, and t_r the
+time the first stage may take beyond its normal clock-to-Q before the second stage samples it.
+
+tau and T_w come from transient runs of the kit's flop netlist in ngspice at the slow corner
+(``mos_ss`` models, 1.08 V, 125 C), loaded by a second stage, one scan input and 6.5 fF of wire,
+the largest first-stage net in the SPEF. ``make mtbf`` bisects the data edge against the clock
+edge down to 1e-19 s, sweeps the offset from that balance point, and fits
+clock-to-Q = t0 - tau ln(offset) over offsets from 1e-16 to 1e-13 s. T_w is the window of
+offsets that delays Q beyond its normal clock-to-Q, counted on both sides of the balance point,
+which is pessimistic by at most a factor of two. Reset releases were swept in the same way on
+``RESET_B`` with D high (``runs/mtbf-01.rst``).
+
+=================  ==========  ========  =======  =======
+Case               Normal tcq  tau       T_w      R2
+=================  ==========  ========  =======  =======
+D rises            336 ps      105.8 ps  46 ps    0.99999
+D falls            335 ps      105.4 ps  72 ps    0.99996
+reset release      337 ps      105.8 ps  46 ps    0.99999
+=================  ==========  ========  =======  =======
+
+t_r is one destination period less the second stage's setup time, the wire and the first
+stage's clock-to-Q, from the slow Liberty on the routed netlist. The configuration handshake
+repeats without pause, so its request and acknowledge change once every four ``hclk`` cycles
+(15 M edges/s). Events are at least 256 core cycles apart and each makes two edges (0.94 M
+edges/s). Reset releases are taken as one a second, far more often than a system resets.
+
+===========================  ==========  ==========  ========  ===========
+Synchronizer                 Clock       Edges/s     t_r       MTBF
+===========================  ==========  ==========  ========  ===========
+configuration request        ``clk``     1.5e7       7.65 ns   6e18 years
+configuration acknowledge    ``hclk``    1.5e7       15.98 ns  2e53 years
+event request                ``hclk``    9.4e5       15.98 ns  3e54 years
+event acknowledge            ``clk``     9.4e5       7.65 ns   1e20 years
+``rst_n`` into ``clk``       ``clk``     1           7.64 ns   1e26 years
+``hresetn`` into ``clk``     ``clk``     1           7.65 ns   1e26 years
+``hresetn`` into ``hclk``    ``hclk``    1           15.98 ns  5e60 years
+===========================  ==========  ==========  ========  ===========
+
+Together the seven give about 6e18 years. ``hresetn`` is released synchronously to ``hclk`` and
+its recovery is timed, so its ``hclk`` synchronizer sees a metastable input only if the chip
+breaks that rule.
+
+A core reset asserted inside the setup window of a status acceptance can leave the event
+request flop metastable. That flop has one core cycle to settle before the hold register and
+its own feedback sample it (6.64 ns, 62.8 tau). Only one core cycle in 256 or fewer accepts a
+status word, so the chance of a failure is 1.8e-32 per core reset.
+
+The flop's netlist has no layout parasitics, and device mismatch, clock jitter and the skew
+between the two stages were not simulated. The worst synchronizer still stays above 1,000
+years up to a tau of 213 ps, twice the fitted value. Only the slow corner was run.
 
 Hand-off views
 --------------
 
-``make final views`` builds the clock tree, routing and GDS, then writes the views, and reruns
-any earlier stage whose inputs have changed. It needs the installed tools, the PDK in
-``$PDK_ROOT`` and OpenROAD-flow-scripts in ``$FLOW_HOME``.
+``make views`` builds the layout through clock tree, routing, GDS and the timing ECO, then
+writes the views, and reruns any earlier stage whose inputs have changed. It needs the
+installed tools, the PDK in ``$PDK_ROOT`` and OpenROAD-flow-scripts in ``$FLOW_HOME``. ``make
+release-views`` copies the views that integration takes into ``views/``, where they are
+committed, and the sign-off proves them equal to the rebuilt ones. The GDS, netlist and SPEF
+stay build products, and ``doc/release.rst`` gives their SHA-256.
 
-==========================  ==============================================================
-GDS, merged with the SRAMs  ``build/flow/final/bch_decoder.gds``
-abstract LEF                ``build/flow/views/bch_decoder.lef``
-Liberty                     ``build/flow/views/bch_decoder_slow.lib``, ``bch_decoder_fast.lib``
-gate netlist, with scan     ``build/flow/views/bch_decoder.v``
-SPEF                        ``build/flow/views/bch_decoder_slow.spef``, ``bch_decoder_fast.spef``
-functional SDC              ``build/flow/views/bch_decoder.sdc``
-==========================  ==============================================================
+==============================  ==============================================================
+abstract LEF                    ``views/bch_decoder.lef``
+Liberty, slow and fast          ``views/bch_decoder_slow.lib``, ``views/bch_decoder_fast.lib``
+SDC of each mode                ``views/bch_decoder_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+GDS, merged with the SRAMs      ``build/flow/eco/bch_decoder.gds``
+gate netlist, with scan         ``build/flow/views/bch_decoder.v``
+SPEF, slow and fast             ``build/flow/views/bch_decoder_slow.spef``, ``_fast.spef``
+==============================  ==============================================================
 
-Each Liberty view is written with one corner loaded and from the SDC without its driving cells,
-which would otherwise be counted into each arc. The slow view is at 1.08 V and 125 C, and the
-fast view at 1.32 V and -40 C, with the SRAM's fast library at -55 C.
+The slow view is at 1.08 V and 125 C, and the fast view at 1.32 V and -40 C, with the SRAM's
+fast library at -55 C. Each Liberty view is written with one corner loaded and from the
+functional SDC without its driving cells, which would otherwise be counted into each arc. The
+SPEF files are extracted from the routed DEF with the kit's pattern rules, as the sign-off
+extracts them, and carry the same RC with the capacitance scaled by 1.12 (slow) and 0.88 (fast)
+in their ``*C_UNIT`` line, so the reading tool must honour a unit other than 1 pF.
+
+.. list-table:: What the Liberty views hold
+   :header-rows: 1
+
+   * - Held
+     - How
+   * - setup and hold of each input
+     - against its clock, 49 inputs on ``clk`` and 24 on ``hclk``. The release of ``hresetn`` at
+       the ``hclk`` flops is its setup and hold. The values hold the 5 % derate of the paths inside.
+   * - clock to output
+     - 89 outputs on ``clk`` and 36 on ``hclk``, late and early tables, with no derate
+   * - pin capacitance
+     - rise and fall, each input's wire to its first buffer included (up to 0.226 pF at
+       ``scan_in[6]``, slow)
+   * - limits
+     - input maximum transition about 2.5 ns, output maximum capacitance 0.3 or 0.6 pF
+   * - clock insertion delay
+     - earliest and latest sinks, as in the table under Clocks
+   * - clock pins
+     - minimum pulse width, and minimum period (``clk`` 6.92 ns slow and 2.82 ns fast, ``hclk``
+       10.99 ns and 4.64 ns)
+   * - area and leakage
+     - the outline, 3,152,346 um2, and the leakage of the whole layout, 61.2 uW slow and 28.3 uW
+       fast
+
+.. list-table:: What the Liberty views leave out
+   :header-rows: 1
+
+   * - Left out
+     - Reason
+   * - ``rst_n`` and ``hresetn`` into ``clk``
+     - Each reaches ``clk`` only through a two-flop reset synchronizer, and its bound from the
+       pin is met inside the macro. The model's own constraints (``flow/model_exceptions.sdc``)
+       turn off the recovery and removal checks of those synchronizers' flops, which would
+       otherwise appear as setup and hold arcs against ``clk``.
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in functional mode. The test modes are timed flat with the netlist, the SPEF
+       and their SDC.
+   * - unused inputs, reserved outputs
+     - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:5]``, ``sts_tdata[7]`` and
+       ``sts_tdata[15:10]`` have no path.
+   * - paths inside
+     - register paths and the ``clk`` and ``hclk`` crossings are signed off with the macro
+   * - switching and internal power
+     - the model writer gives none (see Power)
+   * - typical corner
+     - only slow and fast views are written
+   * - wire resistance at the inputs
+     - each input is one lumped capacitance. Where the wire is long the chip reads its arrival
+       up to 111 ps late at the slow corner and 41 ps late at the fast corner (``scan_in[6]``),
+       which is pessimistic for setup and optimistic for hold by the same amount.
+
+``make model-check`` times each Liberty view as the one cell of a small wrapper, with the
+specification's port budgets, drivers and loads, and compares the slack at every port with flat
+timing of the routed layout at the same corner. The tolerance is 15 ps for the model's table
+interpolation, plus 2.5 ns/pF2 times the square of the input net's capacitance for the lumped
+input wire. Both corners pass (396 slacks at 236 ports each), and ``make model-check-bad``,
+which gives the fast model at the slow corner, fails as it must.
+
+``views/bch_decoder_func.sdc``, ``_shift.sdc`` and ``_capture.sdc`` are ``constraints/func.sdc``,
+``shift.sdc`` and ``capture.sdc`` as the timer holds them on the routed layout with propagated
+clocks, written back out by ``make views``. They contain the same clocks, uncertainties,
+derates, case analysis, drivers, loads, port budgets and exceptions, with every value resolved.
+Periods and budgets are plain numbers (the scan ports get 3.3332 ns in functional mode and
+16 ns in shift), capture is shift with ``scan_en`` at 0, and each port has a line of its own.
+The mean clock arrival that the budgets count from is named as a reference pin, the clock pin
+of the register nearest the mean at the slow corner. The files therefore apply to the macro's
+netlist and SPEF, and need no script or installed file of this repository. They carry no
+comments, so the reasons for the exceptions are those given in ``constraints/*.sdc``.
+``constraints/flow.sdc`` serves the layout only and is not handed off. With the Liberty views
+the chip needs none of these files.
 
 Known limits
 ------------
 
-- The kit's extraction rules hold one model, so the slow and fast SPEF files carry the same
-  RC. The chip must apply its RC corners or a margin in flat timing.
-- Only the functional and shift modes are timed. A capture cycle with ``test_mode`` high and
-  ``scan_en`` low is not among them.
+- The kit's extraction rules hold one model, so the slow and fast SPEF files carry the same RC
+  with the capacitance scaled. The chip must apply its own RC corners or a margin in flat
+  timing.
+- The IR drop is the macro's own share, with ideal TopMetal1 feeds and the SRAMs as abstracts.
+- Power figures rest on activity without cell delays, so glitches are not counted.
+- The macro has no memory BIST, and scan does not reach the SRAM arrays.
+- The long input nets of ``scan_in[5]``, ``scan_in[6]`` and ``ch2_tlast`` are lumped into their
+  pin capacitance in the Liberty views.
 
-The sign-off status of the hand-off layout, and any open item, is given in the README.
+The sign-off status of the hand-off layout, and any open item, is given in the README and in
+``doc/release.rst``.
