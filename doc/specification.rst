@@ -782,8 +782,8 @@ bypass is one kit multiplexer cell (``sg13g2_mux2_2`` behind ``bch_reset_mux``) 
 choice that synthesis builds, because a multiplexer of separate gates can pulse when its select
 and an arm move together, and such a pulse would clear a whole domain. There are three, in
 ``u_core_reset``, ``u_fabric_reset`` and ``u_cdc_event.u_fabric_reset_sync``. The mode
-constraints hold ``test_mode`` by case analysis, and the top-level testbench holds it at 0
-throughout.
+constraints hold ``test_mode`` by case analysis. The top-level testbench raises it once, in
+the ``core_reset`` run, while both resets are asserted.
 
 
 Clock gating and idle power

@@ -47,51 +47,125 @@ spacing that the event crossing relies on (DR-13). The sign-off appends ``+perio
    * - ``framing``
      - short sectors, a missing ``tlast``, and packets of 2,079 and 2,088 bytes with ``tlast`` on the last (DR-15)
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic, during input and during release, and one cycle after a status word (DR-8, DR-9)
+     - ``rst_n`` alone in mid-traffic, during input and during release, and one cycle after a status word (DR-8, DR-9), then a pass through test mode with both resets
    * - ``fabric_reset``
      - ``hresetn`` alone across three releases, accesses in the first three cycles after it (DR-7), and events on the first three ``clk`` edges after it
    * - ``registers``
      - every register, RW1C, write-clears, unmapped reads, ERROR responses and ``irq``
    * - ``single``
-     - one channel alone, all sectors in error and alternating with clean ones (DR-4)
+     - one channel alone, all sectors in error and alternating with clean ones (DR-4), then 16 sectors whose corrections meet the channel's own writes
    * - ``random``
      - random traffic with random error counts and back-pressure
 
-All twelve runs take about 14 s together in Verilator.
+All twelve runs take about 12 s together in Verilator.
 
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check passed with the twelve runs: 99.3 % of lines (1,208 of 1,217)
-and 99.2 % of branches (485 of 489), against 90 % (``runs/signoff-03.rst``). Its mutant check
-draws 30 mutants over all modules and 20 in control logic. On the first draw the bench caught
-24 of 30, and the ``fabric_reset`` run was then
-extended to time the event drop at the end of a fabric reset, which caught two more. The
-latest run caught 27 of 30 (26 needed) and 18 of 20 in control logic (14 needed). Its
-survivors change nothing that the interface description or the specification states, so no
-test can catch them through the ports:
+The coverage check of 2026-12-20 09:46 UTC passed with the twelve runs: 99.4 % of lines
+(1,214 of 1,221) and 99.6 % of branches (488 of 490), against 90 %. The two branches that no
+run reaches are the spill of a merged mask into the next word in the correction unit, which
+needs a Chien parallelism that does not divide 64, and the default arm of the context state
+in the solver.
+
+The mutant check draws 30 mutants over all modules and 20 in control logic. The draw follows
+the text of each expression, so it moves when the RTL changes. On the first draw the bench
+caught 24 of 30, and the ``fabric_reset`` run was then extended to time the event drop at the
+end of a fabric reset, which caught two more. Once the reset bypass had become a kit
+multiplexer cell, the mutant check of 2026-12-20 08:40 UTC caught 26 of 30 and 18 of 20. Its
+new survivor held the bypass of the core reset synchronizer at 0, which shows only in test
+mode, and the bench had kept ``test_mode`` at 0 throughout.
+
+The ``core_reset`` run therefore ends with a pass through test mode. ``test_mode`` rises while
+both resets are asserted, as the specification requires. After the resets are released, the
+register bank must complete a read that starts in the first ``hclk`` cycle, and every channel
+must raise ``tready`` within 12 ``hclk`` cycles plus 4 ``clk`` cycles of ``rst_n`` rising. The
+run then leaves test mode through both resets again and decodes one sector on each channel. The
+mutant check of 2026-12-20 09:40 UTC caught the bypass mutant in this run. It caught 27 of 30
+in all (26 needed) and 18 of 20 in control logic (14 needed). Its survivors change nothing at
+the ports that the interface description or the specification states:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - ``bch_correct`` slot phase left in flight after the read data returns
-     - the phase is only compared with its read state, so the write still follows
+   * - ``bch_correct`` slot phase set to in flight rather than write when the read data
+       returns
+     - The phase is only ever compared with its read state, so the two values act alike. The
+       proof that no output changes did not finish within its minute.
    * - ``bch_cdc_config`` settle flag without reset
-     - the first enable round starts two ``hclk`` cycles earlier, inside the stated bound
-   * - ``bch_chien`` root mask of an error list entry without reset
-     - an entry is written by its search before the correction unit reads it
-   * - ``bch_buffer`` spurious correction read valid (control draw)
-     - the correction unit ignores read data without its tag
+     - After a fabric reset the first configuration round starts two ``hclk`` cycles earlier.
+       At the clocks of the bench the core's acknowledge has fallen long before, so the round
+       is the same, and no earliest time is stated. Only an ``hclk`` faster than ``clk`` lets
+       the early round start over a late acknowledge.
+   * - ``bch_chien`` root mask of one error list entry without reset
+     - An entry is written by its search before the correction unit uses it. Entries past
+       the stored count are read ahead but never used.
+   * - ``bch_buffer`` correction read valid of channel 1 stuck on (control draw)
+     - The correction unit takes read data only with its own tag. The buffer's unit and
+       capture clocks no longer stop, which costs only idle power.
    * - ``bch_correct`` slot head not advancing (control draw)
-     - changes only the order in which two tagged slots are read
+     - When both words wait for their read, the younger one is read first. Every word is
+       still read, flipped and written once.
 
-The draw follows the text of each expression, so it moves when the RTL changes. The list
-above is that of ``runs/signoff-03.rst``. Earlier draws also left ``bch_cdc_event`` accepting
-an event while a handshake is open (events are at least 256 core cycles apart, and a round
-takes about 54 at the slowest ``hclk``), a stage valid stuck on, and three flops without reset
-whose value is loaded before use.
+The mutant check simulates a flattened copy of the mutated design, in which the units and
+their signal names are gone, so a check inside a unit can never catch a mutant there. For the
+last two survivors we check the unit interfaces instead, with checkers that
+``tb/bch_unit_checks.sv`` binds into the units:
+
+- Each buffer raises ``rd_valid_cor`` and ``rd_valid_rel`` exactly three cycles after it
+  granted a correction or release read, and at no other time (Sector buffer in the
+  specification).
+- Within one result, the correction unit reads words in increasing address order, repeats a
+  read only before it reads a higher word, and writes each word once, in increasing order.
+
+The sign-off does not let the design's own bench reach inside the design, so the checkers run
+as an extra bench of the sign-off, the ``single`` and ``core_reset`` runs with the checks bound
+in. That bench counts in the coverage check, where a failing run fails the check. It acts on
+the RTL only, because a netlist has none of the bound modules. To give the order check
+something to see, the ``single`` run now ends with 16 sectors on channel 2, each with one
+error in each of words 200 to 215 and each arriving while the one before it is searched. The
+correction unit then meets the channel's own writes at the port, so both of its words wait for
+a read at times, and a word is read again when its data returns while the older word still
+waits for its write.
+
+Each new check was run once on a copy of the RTL with a survivor put back by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Copy of the RTL
+     - Result
+   * - test mode pass of ``core_reset``
+     - bypass of ``u_core_reset`` tied to 0, and in a second copy that of ``u_fabric_reset``
+     - "in test mode the channels were not ready 233.3 ns after rst_n rose", and in the
+       second copy the first transfer held for more than 16 wait states
+   * - read valid check of the buffers
+     - ``read_cor`` of channel 1 stuck at 1
+     - ``core_reset`` fails on "rd_valid_cor is 1 three cycles after a correction read grant
+       of 0"
+   * - read order check of the correction unit
+     - ``slot_head`` never advancing
+     - ``single`` fails on "word 0d5 read after word 0d6 of the same sector", and with seeds
+       1 to 8 alike
+
+Earlier draws also left ``bch_cdc_event`` accepting an event while a handshake is open (events
+are at least 256 core cycles apart, and a round takes about 54 at the slowest ``hclk``), a
+stage valid stuck on, and three flops without reset whose value is loaded before use.
+
+A bound check that the configuration crossing's request rises only while its acknowledge is
+low failed on the RTL as it stands, and was taken out again. After a core reset in the middle
+of a round the two sides run out of step, and the request rises over a stale acknowledge. This
+happened after 11 of 200 random core resets in functional mode, and for more than 200 rounds
+after a core reset in test mode at the bench's clocks. With ``hclk`` faster than ``clk``, short
+fabric resets do the same (17 of 200 resets with a 3 ns ``hclk``). Every bench run still
+passed, because the holding register changes only as the request rises and the core takes it
+two cycles later, so the enables cross whole. The crossing is therefore a handshake that
+resynchronizes on the request edge rather than a strict four-phase one, and ``hclk`` above the
+``clk`` frequency, which the interface description does not exclude, is not covered by any
+run. Both stay open.
 
 Own checks
 ----------

@@ -123,6 +123,13 @@ to = ["u_cdc_event.u_fabric_reset_sync.u_sync.meta", "u_cdc_event.u_fabric_reset
 modes = ["func"]
 reason = "released synchronously to hclk, and into clk only through this two-flop reset synchronizer"
 
+# The unit interface checks bind into the units, which the bench itself must not reach
+[[extra_bench]]
+top = "bch_decoder_tb"
+files = ["tb/bch_tb_pkg.sv", "tb/bch_decoder_tb.sv", "tb/bch_unit_checks.sv"]
+plusargs = ["+test=single", "+test=core_reset"]
+timescale = "1ns/1ps"
+
 # Power over the busy window of the sustained workload, or over the idle one with
 # -D power_from=idle_start_ns -D power_to=idle_end_ns
 [power]
