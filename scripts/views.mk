@@ -12,10 +12,11 @@ release-views: $(VIEWS_STAMP)
 	mkdir -p $(RELEASE_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(RELEASE_VIEWS)) $(RELEASE_DIR)/
 
-# The GDS, netlist and parasitics stay build products, named by their sums in the release notes
+# The GDS, netlist and parasitics stay build products, named by their sums in the release notes.
+# The GDS and SPEF carry the date of each build, which the sums leave out.
 release-sums: $(VIEWS_STAMP)
-	@sha256sum $(VIEWS_FROM)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).v \
-	  $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
+	@python3 scripts/release_sums.py --gds $(VIEWS_FROM)/$(DESIGN_NAME).gds --netlist $(VIEWS_DIR)/$(DESIGN_NAME).v \
+	  --spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
 
 # Model check
 # The layout is timed flat from the hand-off netlist and SPEF, and the model as the one cell of
