@@ -71,10 +71,13 @@ early: $(PLACE_STAMP)
 # Continuous integration
 test: model-test lint lint-bad bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
 
-# Every stage to GDS, the whole sign-off, then the project's own checks
+# Every stage to GDS, the whole sign-off, then the project's own checks, each with its bad input
+OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floorplan-bad \
+  scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
+  model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad
 signoff: $(VIEWS_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 # The README's picture, made from the routed layout's image
 readme-image: $(ECO_STAMP)

@@ -13,5 +13,8 @@ gating-b,e43c8c3ae43a,final,1.104,0.000,0.074,0,0,902962,gates clustered by the 
 signoff-03,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,second review: event fields without reset; hresetn timed on hclk; SIGNOFF PASS
 signoff-04,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,make signoff from an empty build in a fresh clone; capture mode; record within 2 %; SIGNOFF PASS
 signoff-05,f78995a63b63,final,0.623,0.000,0.078,0,0,896526,final configuration: hresetn synchronous in the crossing entries; record compared; SIGNOFF PASS
-eco-01a,ad38cb0,eco,0.058,0.000,0.010,,0,905003,trial constraints (rel_tready 5.7 ns; clk hold uncertainty 0.14 ns); 8 cells sized; 157 hold buffers; sign-off slack PASS
-eco-01b,ad38cb0,eco,1.213,0.000,0.072,,0,903843,committed constraints; no cell changed; DEF and netlist as the final stage
+eco-01a,b761d0136100,eco,0.058,0.000,0.010,,0,905003,trial constraints (rel_tready 5.7 ns; clk hold uncertainty 0.14 ns); 8 cells sized; 157 hold buffers; sign-off slack PASS
+eco-01b,b761d0136100,eco,1.213,0.000,0.072,,0,903843,committed constraints; no cell changed; DEF and netlist as the final stage
+paths-01,b761d0136100,final,1.212,0.000,0.072,0,,903843,worst three paths by class; same layout as eco-01b
+mtbf-01,b761d0136100,final,,,,,,,synchronizer MTBF from ngspice at the slow corner; worst 6.2e18 years
+signoff-06,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,whole sign-off --record on the ECO layout; die area goal; views rebuilt; SIGNOFF PASS

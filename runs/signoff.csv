@@ -12,18 +12,18 @@ bch_decoder,bench_parallelism,4
 bch_decoder,bench_sector_cycles,4156
 bch_decoder,bench_single_sector_cycles,4157
 bch_decoder,bench_workload_sectors,28
-bch_decoder,cell_area_um2,896526
+bch_decoder,cell_area_um2,903843
 bch_decoder,core_area_um2,3.09213e+06
 bch_decoder,die_area_um2,3.15235e+06
 bch_decoder,excepted_endpoints,114
 bch_decoder,exceptions,18
-bch_decoder,hold_slack_ns,0.078213
+bch_decoder,hold_slack_ns,0.071953
 bch_decoder,latency_cycles_over_search,261
 bch_decoder,max_delays_ns,24.166
 bch_decoder,period_ns,8.333
-bch_decoder,power_mw,15.9219
+bch_decoder,power_mw,15.9392
 bch_decoder,sector_cycles_over_search,0
-bch_decoder,setup_slack_ns,0.623074
-bch_decoder,synth_cells,33361
+bch_decoder,setup_slack_ns,1.21182
+bch_decoder,synth_cells,33416
 bch_decoder,timed_endpoints,62866
-bch_decoder,wire_length_um,2.92543e+06
+bch_decoder,wire_length_um,2.94232e+06
