@@ -45,6 +45,11 @@ follows from the spacing of 256 core cycles. Reset releases are taken as one a s
 ``hresetn`` is released synchronously to ``hclk`` and its recovery is timed, so the ``hclk``
 reset synchronizer only sees a metastable input if the chip breaks that rule.
 
+The decks of this run, written by the script and marked so in their first line, are committed
+in ``scripts/mtbf/decks``, one folder for each case (bisection steps and sweep points). They
+include the kit's netlist of the flop, which the script copies beside them at run time and which
+is not committed.
+
 Two checks of the method were made by hand. The data-rise sweep was repeated with tolerances
 ten times tighter (reltol 1e-6) and a 1 ps step. Its balance point moved by 0.1 ps, tau came out
 at 105.77 ps again, and each clock-to-Q agreed within 0.3 ps. A fit over the whole sweep, up to
