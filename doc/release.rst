@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``bch_decoder`` is the hard macro built by ``make views`` from the RTL of
-``93763de`` through the timing ECO, with the views in ``views/``. The release is the commit on
-which a fresh clone with an empty build folder passed ``make signoff`` and then
-``signoff run signoff/bch_decoder.toml --release``. The runs and the commit are recorded below.
+Release 1.0 of ``bch_decoder`` is commit ``2546a3b``. It holds the hard macro that ``make
+views`` builds from the RTL of ``93763de`` through the timing ECO, and the views in ``views/``.
+A fresh clone of that commit with an empty build folder passed ``make signoff`` and then
+``signoff run signoff/bch_decoder.toml --release`` (``runs/release-1.0.rst``).
 
 Views
 -----
@@ -38,7 +38,7 @@ records and the SPEF ``*DATE`` line, and two builds of the same layout give the 
    :header-rows: 1
 
    * - Build product
-     - SHA-256 of the working tree's build
+     - SHA-256, the same in the working tree and the fresh clone
    * - ``build/flow/eco/bch_decoder.gds``, date records zeroed
      - ``e5b251491befb58c0267d6c5eb394d79f21321e76e2bf21d28690204986e06f0``
    * - ``build/flow/views/bch_decoder.v``
@@ -53,8 +53,13 @@ Sign-off runs
 
 - ``runs/signoff-06.rst``: the whole sign-off with ``--record`` in the working tree, SIGNOFF
   PASS with 30 checks, and the idle window by the same power check.
-- ``runs/release-1.0.rst``: ``make signoff`` in a fresh clone with an empty build folder, and
-  ``signoff run signoff/bch_decoder.toml --release`` after it.
+- ``runs/release-1.0.rst``: ``make signoff`` in a fresh clone of ``2546a3b`` with an empty
+  build folder (SIGNOFF PASS, 31 checks with the record, and every own check with its bad
+  input, 70 minutes), and ``signoff run signoff/bch_decoder.toml --release`` after it (SIGNOFF
+  PASS, 31 checks, 15 minutes).
+
+Continuous integration (``bash .ci/run``, 14 steps) passed in a fresh clone with an empty
+``HOME`` in 13 minutes on ``1bb6eef``, which adds only the MTBF decks to the release.
 
 Open items
 ----------

@@ -18,3 +18,5 @@ eco-01b,b761d0136100,eco,1.213,0.000,0.072,,0,903843,committed constraints; no c
 paths-01,b761d0136100,final,1.212,0.000,0.072,0,,903843,worst three paths by class; same layout as eco-01b
 mtbf-01,b761d0136100,final,,,,,,,synchronizer MTBF from ngspice at the slow corner; worst 6.2e18 years
 signoff-06,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,whole sign-off --record on the ECO layout; die area goal; views rebuilt; SIGNOFF PASS
+release-1.0a,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,make signoff in a fresh clone of 2546a3b from an empty build; same DEF and views; record 30/30; own checks pass; SIGNOFF PASS
+release-1.0b,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,signoff --release on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS

@@ -11,8 +11,9 @@ on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register ba
 ![Routed layout](doc/images/bch_decoder.png)
 
 The hand-off layout passes the whole sign-off (SIGNOFF PASS, `runs/signoff-06.rst`) and the
-project's own checks, and every target below is met. Release 1.0 and its runs are described in
-`doc/release.rst`.
+project's own checks, and every target below is met. Release 1.0 is commit `2546a3b`, on which a
+fresh clone passed `make signoff` and the sign-off's `--release` run (`runs/release-1.0.rst`,
+`doc/release.rst`).
 
 ## Targets and results
 
