@@ -1100,3 +1100,16 @@ AHB-Lite input, with recovery and removal checks at the port flops and at the fa
 synchronizer. Its path into the ``clk`` synchronizer of the event crossing is a crossing,
 bounded to 7.5 + 8.333 ns from the port with no hold check, because the bound starts at the
 latest release that the budget allows.
+
+Timing ECO
+~~~~~~~~~~
+
+After routing, ``make eco`` times the routed layout as the sign-off does, in every mode at the
+slow and fast corners, and repairs what misses by sizing and buffering alone. It aims 0.05 ns
+beyond each setup check and 0.01 ns beyond each hold check, on top of the uncertainties above,
+and keeps 10 % below each slew and capacitance limit. Unchanged nets are timed on the
+sign-off's own extraction, so the margins only have to cover the estimated wires of the changed
+nets. Those came within 1 ps of the routed extraction in ``runs/eco-01.rst``, so 0.05 ns of
+setup margin leaves ample room for a changed net that routes longer than estimated. The hold
+margin is kept small because every hold buffer costs area and setup slack on a path that
+already meets the 50 ps hold uncertainty.
