@@ -10,6 +10,8 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/paths.mk
 include scripts/mtbf.mk
+include eco/eco.mk
+include tools/eco1_equivalence.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -39,7 +41,13 @@ help:
 	@echo "make worst-paths   worst three paths of each class at the sign-off corners"
 	@echo "make unit-image    placement picture with the units in colours, and heat-maps"
 	@echo "make mtbf          synchronizer MTBF from ngspice runs of the flop at the slow corner"
-	@echo "make signoff       every level to GDS and the whole sign-off"
+	@echo "make eco1-source   patched copy of the sources for ECO 1 (release 1.1)"
+	@echo "make eco1-bench    lock, design and testbench checks of ECO 1"
+	@echo "make eco1-crossing the crossing tests of ECO 1; eco1-crossing-bad runs them on release 1.0"
+	@echo "make eco1-layout   ECO 1 on release 1.0's routed layout, then the timing ECO"
+	@echo "make eco1-views    hand-off views of release 1.1; eco1-release-views copies them to views/1.1"
+	@echo "make eco1-signoff  the whole sign-off of ECO 1 and the own checks on its layout"
+	@echo "make signoff       every level to GDS and the whole sign-off, release 1.0 and then ECO 1"
 
 # Reference model
 model-test:
@@ -69,15 +77,17 @@ early: $(PLACE_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
-test: model-test lint lint-bad bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
+test: model-test lint lint-bad bench eco1-bench unit coverage mutants event-hold event-hold-bad place check-floorplan check-floorplan-bad equivalence early
 
 # Every stage to GDS, the whole sign-off, then the project's own checks, each with its bad input
 OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floorplan-bad \
   scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad
+# Release 1.0 first, then ECO 1 (release 1.1) on its layout
 signoff: $(VIEWS_STAMP)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory eco1-signoff
 
 # The README's picture, made from the routed layout's image
 readme-image: $(ECO_STAMP)

@@ -22,7 +22,7 @@ Clocks and resets
      - Core clock, 120 MHz. Every stream port is synchronous to its rising edge.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer.
+     - Core reset, active low, asserted asynchronously, released through a two-flop synchronizer in each clock domain. It must stay low for at least one cycle of the slower of ``clk`` and ``hclk``.
    * - ``hclk``
      - in
      - Fabric clock, 60 MHz, asynchronous to ``clk``. The AHB-Lite port and ``irq`` are synchronous to it.
@@ -31,7 +31,10 @@ Clocks and resets
      - Fabric reset, active low, asserted asynchronously, released synchronously to ``hclk`` just after a rising edge, as AHB-Lite requires. Input budget as the AHB-Lite inputs.
 
 ``hclk`` must run at no less than one eighth of the ``clk`` frequency, so that the event
-handshake keeps up with the release stream.
+handshake keeps up with the release stream, and at no more than eight times it. The crossings
+work anywhere in that range, which is the range that the testbench runs. Each clock stays
+within its signed-off frequency (120 MHz and 60 MHz), so ``hclk`` runs faster than ``clk`` only
+where ``clk`` is slowed below 60 MHz.
 
 Channel streams
 ---------------
@@ -285,8 +288,22 @@ A sector is counted, and its interrupt bits set, after its status word has been 
 ``sts_*``. The update reaches the registers within 12 ``hclk`` cycles plus 4 ``clk`` cycles of
 that. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``hclk`` cycle later.
 
-A write to ``CTRL.enable`` takes effect in the core within 12 ``hclk`` cycles plus 4 ``clk``
-cycles, and only at a sector boundary of each channel: a sector that has started on a channel
+The core's enables equal ``CTRL.enable`` within 8 ``hclk`` cycles plus 12 ``clk`` cycles
+(233 ns at 60 MHz and 120 MHz) after any of these:
+
+- the ``hclk`` edge that ends the data phase of a write to ``CTRL``,
+- the assertion of ``hresetn``, which returns ``CTRL`` to its reset value,
+- the release of ``rst_n``. While ``rst_n`` is low, and until the enables have crossed again,
+  the core's enables are all 0.
+
+Between those times each enable bit that the core holds is one that its bit of
+``CTRL.enable`` held. After a write the word crosses whole, so back-to-back writes can show an
+intermediate word but never a mix of two. After an assertion of ``hresetn``, which clears
+``CTRL`` without regard to ``hclk``, the first round can carry a mix of old and reset bits, and
+the next one carries the reset value whole. ``chN_tready`` of a
+channel that waits at the start of a sector with a free buffer half follows the core's enable
+of that channel one ``clk`` cycle later. A new enable takes
+effect only at a sector boundary of each channel: a sector that has started on a channel
 is received in full, decoded and released whatever the enable does meanwhile.
 
 Requests that meet
@@ -336,7 +353,9 @@ A core reset (``rst_n`` low) alone:
 - drops every sector in flight, in every unit, and empties the buffers,
 - holds ``chN_tready``, ``rel_tvalid`` and ``sts_tvalid`` low, from the assertion until the
   synchronizer has released the core and, for ``tready``, until the enables have crossed again
-  (within 12 ``hclk`` cycles plus 4 ``clk`` cycles),
+  (within 8 ``hclk`` cycles plus 12 ``clk`` cycles of the release),
+- clears both sides of the configuration crossing, so a round in progress ends on both sides
+  and a new one starts after the release,
 - leaves the fabric registers and counters as they are. A sector whose status word had been
   accepted before the reset is counted, and a dropped sector never is.
 
@@ -352,8 +371,10 @@ A fabric reset (``hresetn`` low) alone:
 - drops the events of sectors whose status word is accepted while it is asserted or on the
   first two ``clk`` edges after it is released, because the event request flop of the core
   leaves reset through a two-flop synchronizer on ``clk``,
-- lets the core finish the sectors that it has accepted. The reset values of ``CTRL`` reach the
-  core within 12 ``hclk`` cycles plus 4 ``clk`` cycles of the release, at sector boundaries.
+- lets the core finish the sectors that it has accepted, and leaves the configuration crossing
+  running. The reset value of ``CTRL`` reaches the core within 8 ``hclk`` cycles plus 12
+  ``clk`` cycles of the assertion, unless ``CTRL`` is written first, and each channel applies it
+  at its next sector boundary.
 
 ``ahb_hreadyout`` is high while ``hresetn`` is low. After ``hresetn`` rises, a transfer may
 start in the first cycle: its data phase holds ``hreadyout`` low until the register file has
@@ -361,3 +382,10 @@ left reset (at most three ``hclk`` cycles), and then completes as usual.
 
 Each stream port accepts nothing while the logic behind it is in reset: ``tready`` is low on
 the channels, and ``rel_tvalid`` and ``sts_tvalid`` are low on the outputs.
+
+Both resets are asserted at power-up, in either order. If ``rst_n`` is released well before
+``hresetn``, the configuration crossing carries the reset value of ``CTRL`` (all channels
+enabled) as soon as the core is out of reset. The channels then accept sectors while the
+register bank is still in reset, and the events of sectors released meanwhile are dropped, as
+under a fabric reset alone. Release 1.0 kept the channels closed until the fabric had left
+reset. A system that counts every sector releases ``hresetn`` no later than ``rst_n``.

@@ -671,16 +671,18 @@ Clocks, resets and modes
 The core clock ``clk`` (120 MHz) runs every unit but the register bank, which runs on the fabric
 clock ``hclk`` (60 MHz). The two clocks are asynchronous. Each has its own active-low reset,
 asserted asynchronously and released through ``bch_reset_sync`` (two flops) in its own domain.
-In test mode ``bch_reset_sync`` passes the raw reset.
+The core reset also owns the fabric side of the configuration crossing, so ``rst_n`` has a
+second ``bch_reset_sync`` on ``hclk`` for it. In test mode ``bch_reset_sync`` passes the raw
+reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 While ``rst_n`` is low, and for the two synchronizer cycles after it rises, every core unit is
 held. All halves return to FREE, so every sector in flight is dropped. The SRAM contents are not
-cleared, because the half states say which words are valid. The core side of the configuration
-crossing resets to all channels disabled, so ``tready`` stays low until the enables have crossed
-again. ``rel_tvalid`` and ``sts_tvalid`` are low, and a release cut by the reset is not
+cleared, because the half states say which words are valid. The core reset clears both sides of
+the configuration crossing, and the core's enables return to all channels disabled, so
+``tready`` stays low until the enables have crossed again. ``rel_tvalid`` and ``sts_tvalid`` are low, and a release cut by the reset is not
 completed. The fabric registers and counters keep their values.
 
 An event is raised only after its status word has been accepted, so a dropped sector is never
@@ -705,8 +707,9 @@ Fabric reset alone
 ``hresetn`` returns every register to its reset value and clears the counters. It also holds the
 core-side event request flop in reset, so the events of sectors released meanwhile are dropped
 and never counted into the freshly cleared counters. The core goes on with the sectors it has
-accepted. Once the fabric is out of reset, the configuration crossing delivers the reset value
-of ``CTRL``, and each channel applies it at its next sector boundary.
+accepted. The configuration crossing is not reset and keeps running, so its next round carries
+the reset value of ``CTRL`` (all channels enabled) to the core, unless ``CTRL`` is written
+before that round starts, and each channel applies it at its next sector boundary.
 
 The AHB-Lite port's own flops (address phase, ``ahb_hreadyout``, ``ahb_hrdata``) take
 ``hresetn`` directly, while the rest of the bank leaves reset two cycles later through the
@@ -730,12 +733,78 @@ and no logic reads a first stage. In the netlist a first stage also drives the s
 next flop of its chain, which functional mode holds off.
 
 The configuration crossing (``bch_cdc_config``) is a four-phase handshake from the fabric to the
-core. The fabric side loads ``cfg_enable`` into a holding register and raises a request. The
-core side sees the synchronized request, takes the value and acknowledges, and the fabric side
-loads the current value again after each complete handshake. Because it repeats continuously,
-the core holds the programmed enables again shortly after a reset of either side, with no
-software action. The bound on that delay is in the interface description. The threshold does
-not cross, since the fabric compares the count of each event with it.
+core, and it repeats without pause. A round has four phases:
+
+1. Idle. ``request`` and ``acknowledge`` are low, and the fabric side sees ``acknowledge`` low
+   through its synchronizer. On the next ``hclk`` edge it loads ``cfg_enable`` into the 4-bit
+   holding register and raises ``request``, on the same edge.
+2. Request up. The core side sees the synchronized request, copies the holding register into
+   ``enable`` and raises ``acknowledge``, on the same ``clk`` edge.
+3. Acknowledge up. The fabric side sees the synchronized acknowledge and lowers ``request``.
+4. Request down. The core side sees the request low and lowers ``acknowledge``. The round ends
+   when the fabric side sees that, and the next one starts on the same edge.
+
+The request therefore rises only while the acknowledge is low on both sides of its
+synchronizer, and the holding register changes only on that edge. It holds still from there
+until the core has taken it, and the core takes it once a round. The threshold does not cross,
+since the fabric compares the count of each event with it.
+
+Both sides of the handshake belong to the core reset, as the event crossing belongs to the
+fabric reset. ``rst_n`` clears the core side through the core reset synchronizer and the fabric
+side (``request`` and the acknowledge synchronizer) through a second ``bch_reset_sync`` on
+``hclk``. Both are asserted at once, so no request, acknowledge or synchronizer stage of the
+old round survives on either side, and a new round starts once the fabric side is released. The
+holding register has no reset and is loaded on every ``hclk`` edge while the fabric side is in
+reset, which is harmless because the core side reads it only inside a round. ``hresetn`` does
+not touch the handshake. It returns ``CTRL`` to its reset value, and the next round carries that
+value like a write.
+
+Because ``CTRL`` is cleared asynchronously while the crossing keeps running, the holding
+register can load on an ``hclk`` edge that the clearing straddles. Each of its bits then holds
+the old or the reset value of its own ``CTRL`` bit, possibly different ones, for that round,
+and the next round carries the reset value whole. Each channel reads only its own enable bit,
+so a channel gets its reset value at most one round late. A ``rst_n`` pulse must be long enough
+to clear the flops of both sides, which the kit's minimum reset pulse width gives; the interface
+asks for at least one cycle of the slower clock.
+
+.. list-table:: A reset of one side in each phase of a round
+   :header-rows: 1
+
+   * - Phase
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - idle
+     - Both sides stay idle until released. The first round then carries ``CTRL``.
+     - The round starts as usual and carries the value of ``CTRL`` on its start edge.
+   * - request up
+     - ``request`` and the core side are cleared at once, so the core never takes the value.
+       ``enable`` reads 0 until the first round after the release.
+     - The round completes with the value loaded at its start. The next round carries the reset
+       value, or a value written before it starts.
+   * - acknowledge up
+     - ``request``, ``acknowledge`` and both synchronizers are cleared at once. ``enable`` reads 0.
+     - As above.
+   * - request down
+     - As above.
+     - As above.
+
+A round takes at most 3 + 1 cycles of the receiving clock for each of its four crossings,
+counting the synchronizer's two flops, one edge lost to setup and the edge that acts on it.
+That is 8 ``hclk`` plus 8 ``clk`` cycles from one start to the next. A change of
+``CTRL.enable`` just after a start is loaded by the next start and copied by the core at most
+4 ``clk`` cycles later, so the core's enables equal ``CTRL.enable`` within 8 ``hclk`` plus 12
+``clk`` cycles of the change. After ``rst_n`` rises the fabric side is released within 3
+``hclk`` cycles and starts on the next edge, and the core side is released within 3 ``clk``
+cycles, so the same bound holds from the release. The bound does not depend on the ratio of the
+clocks, and the crossing works with ``hclk`` from one eighth of the ``clk`` frequency up to eight
+times it. At the signed-off 120 MHz and 60 MHz it is 233 ns.
+
+In release 1.0 the fabric side belonged to the fabric reset and waited two cycles after it
+before starting. A core reset in mid-round left the fabric side with a stale acknowledge in its
+synchronizer, and a short fabric reset with ``hclk`` faster than ``clk`` left a stale acknowledge
+on its way back, so the next request could rise while an old acknowledge was still high. The
+enables still crossed whole, because the core side acts only on a rising request, but the
+rounds ran out of step.
 
 The event crossing (``bch_cdc_event``) is a four-phase handshake from the core to the fabric.
 While no round is open, a 9-bit holding register, which is never reset, follows the release
@@ -780,8 +849,9 @@ holds both resets released in both test modes.
 both inputs of each reset bypass are low and every domain stays in reset across the change. The
 bypass is one kit multiplexer cell (``sg13g2_mux2_2`` behind ``bch_reset_mux``) rather than a
 choice that synthesis builds, because a multiplexer of separate gates can pulse when its select
-and an arm move together, and such a pulse would clear a whole domain. There are three, in
-``u_core_reset``, ``u_fabric_reset`` and ``u_cdc_event.u_fabric_reset_sync``. The mode
+and an arm move together, and such a pulse would clear a whole domain. There are four, in
+``u_core_reset``, ``u_fabric_reset``, ``u_cdc_event.u_fabric_reset_sync`` and
+``u_cdc_config.u_core_reset_sync``. The mode
 constraints hold ``test_mode`` by case analysis. The top-level testbench raises it once, in
 the ``core_reset`` run, while both resets are asserted.
 
@@ -1094,8 +1164,10 @@ holding registers. Each is bounded by a maximum delay of 8.333 ns with clock lat
 and its hold check is removed. The handshakes hold their data for at least two destination
 cycles before it is sampled, so one core period is ample.
 
-``rst_n`` reaches only the reset synchronizers of ``clk``. It is bounded to one core period,
-with no hold check, since the synchronizers take the release. ``hresetn`` is timed as an
+``rst_n`` reaches only reset synchronizers, the core's on ``clk`` and the configuration
+crossing's on ``hclk``. It is bounded to one core period from the port, with no hold check,
+since the synchronizers take the release. In the test modes, where the synchronizers are
+bypassed, the mode constraints hold ``rst_n`` released. ``hresetn`` is timed as an
 AHB-Lite input, with recovery and removal checks at the port flops and at the fabric reset
 synchronizer. Its path into the ``clk`` synchronizer of the event crossing is a crossing,
 bounded to 7.5 + 8.333 ns from the port with no hold check, because the bound starts at the
