@@ -205,3 +205,63 @@ column names the check that was then run on the design.
        model frames byte streams by the same rule.
      - ``+test=framing`` (2,079 bytes, and 2,088 bytes, each with ``tlast`` on the last) and the
        model's self-test of framing.
+
+The change of the configuration crossing in release 1.1 (ECO 1) had the same kind of review,
+by reading the requirements, the specification and the change. It worked each reset alone
+through each phase of a round, pulses from 1 ps to 60 ns and assertions on clock edges, at
+``hclk`` of one eighth, one half, one and eight times the ``clk`` frequency, with back-to-back
+writes, in test mode and at power-up in both release orders. It found no case in which the
+rounds run out of step, the core takes the holding register while it changes, or the bound is
+exceeded. Its findings concern what the documents promised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - ``hresetn`` is asserted about 100 ps before the ``hclk`` edge on which a round starts.
+       ``CTRL`` is cleared without regard to ``hclk`` and its bits reach the holding register
+       at different times, so the register takes 0011 from an old 0001 and a reset value of
+       1111. The core holds 0011 for one round, a word that ``CTRL`` never held.
+     - minor
+     - No RTL change. Each channel reads only its own bit, which is always an old or a reset
+       value of that bit, and the next round carries the reset value whole. The interface now
+       promises whole words after writes and single bits after a fabric reset.
+     - Not covered by simulation, which has no wire delays. The handshake check holds each
+       captured word to a value that a round carried.
+   * - DR-17
+     - ``hresetn`` is asserted just after a round has loaded 0001 and held for one cycle, and
+       ``CTRL`` is written with 0010 in the first cycle after the release. The next round
+       carries 0010, so the reset value never reaches the core, although the documents said
+       that the next round carries it.
+     - minor
+     - The documents now say that the next round carries the reset value unless ``CTRL`` is
+       written before it starts. The bound from the write still holds.
+     - ``+test=config_crossing``, which writes ``CTRL`` in the first cycle after each fabric
+       reset and checks the core's enables against the value that ``CTRL`` held.
+   * - DR-18
+     - With ``rst_n`` released well before ``hresetn`` at power-up, the crossing carries the
+       reset value of ``CTRL`` (all channels enabled) while the register bank is still in
+       reset, so the channels accept sectors whose events are dropped. Release 1.0 kept them
+       closed until the fabric had left reset. The documents did not say so.
+     - minor
+     - The interface now describes this release order and asks a system that counts every
+       sector to release ``hresetn`` no later than ``rst_n``.
+     - ``+test=config_crossing``, which releases ``rst_n`` alone after each core reset while
+       the fabric runs.
+   * - DR-19
+     - The specification still counted three reset bypasses, said that ``rst_n`` reaches only
+       the reset synchronizers of ``clk`` and that each reset is released only in its own
+       domain, and gave no minimum width for a ``rst_n`` pulse, which must clear both sides of
+       the crossing.
+     - minor
+     - The specification and the interface now name the fourth bypass and the ``hclk``
+       synchronizer of ``rst_n``, and ``rst_n`` must stay low for at least one cycle of the
+       slower clock.
+     - The sign-off's crossing check, which needs an entry for the new reset synchronizer, and
+       ``+test=config_crossing``, whose core resets start at 0.01 ns, well below the minimum.

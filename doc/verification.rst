@@ -155,17 +155,71 @@ Earlier draws also left ``bch_cdc_event`` accepting an event while a handshake i
 are at least 256 core cycles apart, and a round takes about 54 at the slowest ``hclk``), a
 stage valid stuck on, and three flops without reset whose value is loaded before use.
 
-A bound check that the configuration crossing's request rises only while its acknowledge is
-low failed on the RTL as it stands, and was taken out again. After a core reset in the middle
-of a round the two sides run out of step, and the request rises over a stale acknowledge. This
-happened after 11 of 200 random core resets in functional mode, and for more than 200 rounds
-after a core reset in test mode at the bench's clocks. With ``hclk`` faster than ``clk``, short
-fabric resets do the same (17 of 200 resets with a 3 ns ``hclk``). Every bench run still
-passed, because the holding register changes only as the request rises and the core takes it
-two cycles later, so the enables cross whole. The crossing is therefore a handshake that
-resynchronizes on the request edge rather than a strict four-phase one, and ``hclk`` above the
-``clk`` frequency, which the interface description does not exclude, is not covered by any
-run. Both stay open.
+In release 1.0 the configuration crossing was not a strict four-phase handshake. After a core
+reset in the middle of a round the two sides ran out of step, and the request rose over a stale
+acknowledge. This happened after 11 of 200 random core resets in functional mode, and for more
+than 200 rounds after a core reset in test mode at the bench's clocks. With ``hclk`` faster
+than ``clk``, short fabric resets did the same (17 of 200 resets with a 3 ns ``hclk``). Every
+release 1.0 run still passed, because the core took the holding register only on a rising
+request, so the enables crossed whole. Release 1.1 fixes it (see below), and release 1.0 keeps
+its bench as it was released.
+
+Release 1.1 (ECO 1)
+-------------------
+
+The change of the configuration crossing comes with its tests as a patch in ``eco/``, which
+``make eco1-source`` applies to a copy of the sources under ``build/eco1/src``. The copy's bench
+adds one test and a checker. Its runs are those of release 1.0, with ``config_crossing`` after
+``registers`` in one run (``+test=registers,config_crossing``), because the sign-off allows
+twelve.
+
+``config_crossing`` works at the ports. It takes the nominal clocks, then the slowest ``hclk``
+of the interface (one eighth of ``clk``, 66.664 ns against 8.333 ns) and then the fastest (eight
+times ``clk``, 16.666 ns against 133.328 ns), or only the clocks that ``+clk_period_ns`` and
+``+hclk_period_ns`` give. At each setting it asserts 240 core resets alone and 240 fabric
+resets alone at random times within a round, from 0.01 ns up to twice the bound, with bursts of
+back-to-back ``CTRL`` writes in between. After each fabric reset it starts an AHB-Lite transfer
+in the first ``hclk`` cycle (a ``CTRL`` write, a ``CTRL`` read or a ``THRESHOLD`` read). After
+each core reset it writes ``CTRL`` in one of the first three ``hclk`` cycles, and half the time
+offers a byte from the reset on, which must not be taken before the enables have crossed. With
+the channels idle, ``chN_tready`` shows the core's enables one ``clk`` cycle late. On every
+``clk`` edge the ready word must be one that ``CTRL.enable`` held within the bound, and after
+every write, fabric reset and core release it must reach ``CTRL.enable`` within 8 ``hclk`` plus
+12 ``clk`` cycles.
+
+``tb/bch_crossing_checks.sv`` is bound into ``bch_cdc_config`` and runs in the extra bench. It
+fails when the request rises while the acknowledge flop or either stage of its synchronizer is
+high, when a round is not taken exactly once and completed (unless resets of both sides end
+it), when the core takes anything but the value that ``CTRL`` had on the round's start edge or
+the holding register moves before the take, and when a round takes longer than 8 ``hclk`` plus 8
+``clk`` cycles. ``make eco1-crossing`` builds the bench with the checker and runs the three
+settings one by one. ``make eco1-crossing-bad`` applies the same tests to release 1.0's RTL,
+where all three must fail (runs/eco1-crossing.rst).
+
+.. list-table:: ``make eco1-crossing`` and ``make eco1-crossing-bad``, 240 resets of each kind per setting
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1
+     - Release 1.0
+   * - nominal, 8.333 / 16.666 ns
+     - pass, 689 bound checks, worst 166 ns of 233 ns, 1,593 rounds
+     - fail, 77 bound misses, 273 handshake violations, 3,885 words ``CTRL`` never held
+   * - slowest ``hclk``, 8.333 / 66.664 ns
+     - pass, 719 bound checks, worst 433 ns of 633 ns
+     - fail, 77 misses, 263 violations, 12,584 words
+   * - fastest ``hclk``, 133.328 / 16.666 ns
+     - pass, 574 bound checks, worst 1,557 ns of 1,733 ns
+     - fail, 74 misses, 279 violations, 1,488 words
+
+The unit bench of the crossings (``tests/unit/tb_bch_cdc.sv``) now takes the new ports, binds the
+same checker, holds the bound at 8 ``hclk`` plus 12 ``clk`` cycles and has a run with ``hclk``
+at eight times ``clk``. The ``core_reset`` run's bound in test mode is 8 ``hclk`` plus 12 ``clk``
+cycles, as the interface now states.
+
+Zero-delay simulation cannot show a holding register that takes a mix of old and reset bits
+when ``hresetn`` falls on a round's start edge (DR-16). The interface states that case, and no
+run covers it.
 
 Own checks
 ----------

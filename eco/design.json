@@ -67,7 +67,7 @@
       "+test=framing",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=registers",
+      "+test=registers,config_crossing",
       "+test=single",
       "+test=random +seed=7"
     ],

@@ -43,6 +43,23 @@ include eco/layout.mk
 eco1-bench: $(ECO1_SOURCE_STAMP)
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
 
+# Crossing tests at the three clock settings, with the handshake checks bound in
+# They must pass on the patched copy, and fail on release 1.0's RTL with the same tests.
+ECO1_CROSSING = $(ECO1_BUILD)/crossing
+ECO1_RELEASE_TESTS = $(ECO1_BUILD)/release-1.0-tests
+
+eco1-crossing: $(ECO1_SOURCE_STAMP)
+	bash $(ECO1_SRC)/tests/crossing/run_crossing.sh $(ECO1_SRC) $(ECO1_CROSSING)/eco1
+
+eco1-crossing-bad:
+	rm -rf $(ECO1_RELEASE_TESTS) && mkdir -p $(ECO1_RELEASE_TESTS)
+	cp -r $(ECO1_COPIED) $(ECO1_RELEASE_TESTS)/
+	patch -s -d $(ECO1_RELEASE_TESTS) -p1 --no-backup-if-mismatch < eco/tests.patch
+	! bash $(ECO1_RELEASE_TESTS)/tests/crossing/run_crossing.sh $(ECO1_RELEASE_TESTS) \
+	  $(ECO1_CROSSING)/release-1.0 > $(ECO1_CROSSING)/release-1.0.txt
+	cat $(ECO1_CROSSING)/release-1.0.txt
+	test "$$(grep -c '^FAIL ' $(ECO1_CROSSING)/release-1.0.txt)" = 3
+
 # Hand-off views of release 1.1
 # As for release 1.0 (flow/flow.mk), from the ECO's layout: each corner's parasitics, the
 # constraints of each mode and each corner's timing view in a session of its own.

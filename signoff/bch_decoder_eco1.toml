@@ -133,11 +133,13 @@ to = ["u_cdc_event.u_fabric_reset_sync.u_sync.meta", "u_cdc_event.u_fabric_reset
 modes = ["func"]
 reason = "released synchronously to hclk, and into clk only through this two-flop reset synchronizer"
 
-# The unit interface checks bind into the units, which the bench itself must not reach
+# The unit interface checks and the handshake checks of the configuration crossing bind into
+# the units, which the bench itself must not reach
 [[extra_bench]]
 top = "bch_decoder_tb"
-files = ["build/eco1/src/tb/bch_tb_pkg.sv", "build/eco1/src/tb/bch_decoder_tb.sv", "build/eco1/src/tb/bch_unit_checks.sv"]
-plusargs = ["+test=single", "+test=core_reset"]
+files = ["build/eco1/src/tb/bch_tb_pkg.sv", "build/eco1/src/tb/bch_decoder_tb.sv", "build/eco1/src/tb/bch_unit_checks.sv",
+  "build/eco1/src/tb/bch_crossing_checks.sv"]
+plusargs = ["+test=single", "+test=core_reset", "+test=config_crossing"]
 timescale = "1ns/1ps"
 
 # Power over the busy window of the sustained workload, or over the idle one with
