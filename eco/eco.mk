@@ -66,7 +66,7 @@ eco1-crossing-bad:
 ECO1_LAYOUT = $(ECO1_BUILD)/layout
 ECO1_VIEWS = $(ECO1_BUILD)/views
 ECO1_VIEWS_HASH := $(call stage_hash,$(ECO1_LAYOUT_HASH) $(VIEW_MODES),flow/handoff.tcl flow/timing_view.tcl \
-  flow/model_exceptions.sdc $(VIEW_MODES:%=constraints/%.sdc))
+  flow/model_exceptions.sdc eco/model_exceptions.sdc $(VIEW_MODES:%=constraints/%.sdc))
 ECO1_VIEWS_STAMP = $(ECO1_STAMPS)/views-$(ECO1_VIEWS_HASH)
 $(call stamp_if,$(ECO1_VIEWS_STAMP),$(ECO1_VIEWS)/$(DESIGN_NAME)_fast.lib)
 
@@ -94,7 +94,8 @@ $(ECO1_VIEWS_STAMP): | $(ECO1_LAYOUT_STAMP)
 	done
 	cp $(ECO1_LAYOUT)/$(DESIGN_NAME).v $(ECO1_VIEWS)/$(DESIGN_NAME).v
 	awk '/^set_driving_cell/ {skip = 1} !skip {print} {if (!/\\$$/) skip = 0}' \
-	  $(ECO1_VIEWS)/$(DESIGN_NAME)_func.sdc | cat - flow/model_exceptions.sdc > $(ECO1_VIEWS)/timing_model.sdc
+	  $(ECO1_VIEWS)/$(DESIGN_NAME)_func.sdc | cat - flow/model_exceptions.sdc eco/model_exceptions.sdc \
+	  > $(ECO1_VIEWS)/timing_model.sdc
 	$(foreach corner,slow fast,$(call eco1_timing_view,$(corner)))
 	sed -i '1s/written by make views/written by make eco1-views/' $(addprefix $(ECO1_VIEWS)/,$(RELEASE_VIEWS))
 	mkdir -p $(ECO1_STAMPS) && rm -f $(ECO1_STAMPS)/views-* && touch $@
@@ -110,7 +111,7 @@ eco1-release-views: $(ECO1_VIEWS_STAMP)
 ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v SCAN_REPORT=$(ECO1_LAYOUT)/scan_chains.rpt \
   POWER_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v POWER_SDC=$(ECO1_LAYOUT)/$(DESIGN_NAME).sdc \
   POWER_SPEF=$(ECO1_LAYOUT)/$(DESIGN_NAME).spef POWER_BUILD=build/power/eco1 \
-  VIEWS_DIR=$(ECO1_VIEWS) MODEL_CHECK_DIR=build/model_check/eco1 \
+  VIEWS_DIR=$(ECO1_VIEWS) MODEL_CHECK_DIR=build/model_check/eco1 MODEL_CHECK_OPTIONS=--layout-only=rst_n:hclk \
   PATHS_LAYOUT=$(ECO1_LAYOUT) PATHS_OUT=build/paths/eco1 \
   MTBF_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(ECO1_LAYOUT)/$(DESIGN_NAME).spef MTBF_BUILD=build/mtbf/eco1 \
   XCHECK_BUILD=build/xcheck/eco1 DESIGN_FILES="$(ECO1_RTL_FILES)"

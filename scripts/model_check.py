@@ -79,6 +79,12 @@ def read_report(path, side):
 
 
 def compare(args):
+    layout_only = dict(LAYOUT_ONLY)
+    for entry in args.layout_only:
+        port, separator, clock = entry.partition(":")
+        if not separator or not port or not clock:
+            fail(f"--layout-only takes PORT:CLOCK, not {entry}")
+        layout_only[(port, clock)] = f"bound into the reset synchronizer of {port} on {clock}, met inside the macro"
     layout = read_report(args.layout, "layout")
     model = read_report(args.model, "model")
     for clock, offset in layout["offsets"].items():
@@ -119,9 +125,9 @@ def compare(args):
         for check, index in (("setup", 1), ("hold", 2)):
             flat = layout["slacks"][key][index]
             abstract = model["slacks"][key][index]
-            if key in LAYOUT_ONLY:
+            if key in layout_only:
                 if abstract != "none":
-                    print(f"{port} {clock} {check}: the model times the {LAYOUT_ONLY[key]} ({abstract} ns)")
+                    print(f"{port} {clock} {check}: the model times the {layout_only[key]} ({abstract} ns)")
                     failures += 1
                 continue
             if flat == "none" and abstract == "none":
@@ -162,6 +168,8 @@ def main():
     check.add_argument("--layout", required=True)
     check.add_argument("--model", required=True)
     check.add_argument("--base-tolerance", type=float, required=True, help="ns")
+    check.add_argument("--layout-only", action="append", default=[], metavar="PORT:CLOCK",
+                       help="a further port and clock that the layout times and the model must not")
     check.add_argument("--tolerance-per-pf2", type=float, required=True,
                        help="ns per pF squared of an input's net")
     args = parser.parse_args()

@@ -39,7 +39,7 @@ define model_check_sessions
 	  CHECK_REPORT=$(3)/model.rpt $(call run_layout_script,scripts/model_check.tcl,$(3)/model.log)
 endef
 model_check_compare = python3 scripts/model_check.py compare --layout $(1)/layout.rpt --model $(1)/model.rpt \
-  $(MODEL_CHECK_TOLERANCE)
+  $(MODEL_CHECK_TOLERANCE) $(MODEL_CHECK_OPTIONS)
 
 model-check: $(VIEWS_STAMP)
 	rm -rf $(MODEL_CHECK_DIR)/slow $(MODEL_CHECK_DIR)/fast
