@@ -78,7 +78,7 @@ define eco1_timing_view
 
 endef
 
-.PHONY: eco1-views eco1-release-views
+.PHONY: eco1-views eco1-release-views eco1-release-sums
 eco1-views: $(ECO1_VIEWS_STAMP)
 
 $(ECO1_VIEWS_STAMP): | $(ECO1_LAYOUT_STAMP)
@@ -104,6 +104,11 @@ $(ECO1_VIEWS_STAMP): | $(ECO1_LAYOUT_STAMP)
 eco1-release-views: $(ECO1_VIEWS_STAMP)
 	mkdir -p views/1.1
 	cp $(addprefix $(ECO1_VIEWS)/,$(RELEASE_VIEWS)) views/1.1/
+
+# Sums of the GDS, netlist and SPEF of release 1.1, without their build dates
+eco1-release-sums: $(ECO1_VIEWS_STAMP)
+	@python3 scripts/release_sums.py --gds $(ECO1_LAYOUT)/$(DESIGN_NAME).gds --netlist $(ECO1_VIEWS)/$(DESIGN_NAME).v \
+	  --spef $(ECO1_VIEWS)/$(DESIGN_NAME)_slow.spef $(ECO1_VIEWS)/$(DESIGN_NAME)_fast.spef
 
 # Own checks on the ECO's layout and sources
 # The checks of scripts/ run again with the ECO's netlist, parasitics, views and RTL in place of
