@@ -203,7 +203,7 @@ where all three must fail (runs/eco1-crossing.rst).
      - Release 1.1
      - Release 1.0
    * - nominal, 8.333 / 16.666 ns
-     - pass, 689 bound checks, worst 166 ns of 233 ns, over 1,500 rounds
+     - pass, 689 bound checks, worst 166 ns of 233 ns, 1,593 rounds
      - fail, 77 bound misses, 273 handshake violations, 3,885 words ``CTRL`` never held
    * - slowest ``hclk``, 8.333 / 66.664 ns
      - pass, 719 bound checks, worst 433 ns of 633 ns

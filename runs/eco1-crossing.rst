@@ -22,19 +22,19 @@ seed 1, and each took under a second of simulation after a 45 s build.
      - 1.1
      - pass
      - 689, 0, 166 of 233 ns
-     - 0 in over 1,500 rounds
+     - 0 in 1,593 rounds
      - 0
    * - 8.333 / 66.664 ns
      - 1.1
      - pass
      - 719, 0, 433 of 633 ns
-     - 0 in over 1,400 rounds
+     - 0 in 1,495 rounds
      - 0
    * - 133.328 / 16.666 ns
      - 1.1
      - pass
      - 574, 0, 1,557 of 1,733 ns
-     - 0 in over 1,800 rounds
+     - 0 in 1,848 rounds
      - 0
    * - 8.333 / 16.666 ns
      - 1.0
@@ -67,11 +67,12 @@ crossing with the fabric and carries the reset value of ``CTRL`` only after the 
 the interface of release 1.1 counts the bound from the assertion. The other failures are the
 fault that the ECO fixes.
 
-The checker reports its counts every hundred rounds while a run goes on, and at the end only
-after a violation, because the sign-off takes a run as passed only when its last line is
-``BENCH PASS``. The rounds of release 1.1 are therefore counted to the last hundred. A first
-version that reported at the end failed the sign-off's coverage check on the extra bench for
-that reason.
+The checker prints its counts at the end of a run only with ``+crossing_summary``, which the
+runner gives, or after a violation, because the sign-off takes a run as passed only when its
+last line is ``BENCH PASS``. The first version printed them always and failed the sign-off's
+coverage check on the extra bench for that reason. A second version printed them every hundred
+rounds, and failed the same check when a round ended just after ``BENCH PASS`` in
+``+test=core_reset``.
 
 The sign-off's bench check of the ECO configuration ran the same test inside
 ``+test=registers,config_crossing``, all three settings in turn, and passed (16 of 16 items).
