@@ -8,10 +8,12 @@ clock of 120 MHz, a fabric clock of 60 MHz with an AHB-Lite bus on it, two reset
 pair fed from TopMetal2, and its neighbours on the sides given below. Behaviour at the ports and
 registers is given in the interface description.
 
-Figures come from the hand-off layout of release 1.0 (``doc/release.rst``), built by ``make
-views`` through the timing ECO, and from the whole sign-off run recorded in
-``runs/signoff-06.rst``, unless another run is named. The views that integration takes are
-committed in ``views/``.
+The shipped layout is release 1.1, which is release 1.0 with ECO 1 on its routed layout
+(``doc/release.rst``). ECO 1 changed 30 cells of the configuration crossing and no pin, and its
+views are committed in ``views/1.1``. Figures come from the hand-off layout of release 1.0,
+built by ``make views`` through the timing ECO, and from the whole sign-off run recorded in
+``runs/signoff-06.rst``, unless another run is named. ECO 1 moved them by at most 3 ps of slack
+(``runs/eco1-layout.rst``), and its own sign-off is in ``runs/signoff-eco1.rst``.
 
 Outline and pins
 ----------------
@@ -99,6 +101,9 @@ Clocks
 ``clk`` and ``hclk`` are asynchronous. The stream ports are synchronous to ``clk``, and the
 AHB-Lite port, ``irq`` and scan chain 7 to ``hclk``. ``hclk`` must run at no less than one
 eighth of the ``clk`` frequency, so that the event handshake keeps up with the release stream.
+From release 1.1 it may run up to eight times the ``clk`` frequency, each clock within its
+signed-off frequency, and the core's enables follow ``CTRL`` within 8 ``hclk`` plus 12 ``clk``
+cycles.
 
 ========  ==========  ======  ===========  ===========  =====================
 Port      Functional  Shift   Setup        Hold         Pin capacitance
@@ -137,7 +142,9 @@ Resets
 ------
 
 ``rst_n`` (core) and ``hresetn`` (fabric) are active low and asserted asynchronously.
-``rst_n`` may be released at any time and goes through a two-flop synchronizer. ``hresetn``
+``rst_n`` may be released at any time and goes through a two-flop synchronizer, and from
+release 1.1 through a second one on ``hclk`` for the configuration crossing. It must stay low
+for at least one cycle of the slower clock. ``hresetn``
 also clears the AHB-Lite port flops directly, so it must be released synchronously to ``hclk``,
 just after a rising edge, as an AHB-Lite system does, from a flop of the fabric's reset
 controller. It has the AHB-Lite input budget of 7.5 ns, and the macro's recovery and removal
@@ -322,9 +329,12 @@ event acknowledge            ``clk``     9.4e5       7.65 ns   1e20 years
 ``rst_n`` into ``clk``       ``clk``     1           7.64 ns   1e26 years
 ``hresetn`` into ``clk``     ``clk``     1           7.65 ns   1e26 years
 ``hresetn`` into ``hclk``    ``hclk``    1           15.98 ns  5e60 years
+``rst_n`` into ``hclk``      ``hclk``    1           15.98 ns  5e60 years
 ===========================  ==========  ==========  ========  ===========
 
-Together the seven give about 6e18 years. ``hresetn`` is released synchronously to ``hclk`` and
+The last row is release 1.1's new synchronizer (``make mtbf`` on the ECO layout, through ``make
+eco1-own-checks``). Together the seven of release 1.0 give about 6e18 years, and so do the eight
+of release 1.1. ``hresetn`` is released synchronously to ``hclk`` and
 its recovery is timed, so its ``hclk`` synchronizer sees a metastable input only if the chip
 breaks that rule.
 
@@ -355,6 +365,11 @@ GDS, merged with the SRAMs      ``build/flow/eco/bch_decoder.gds``
 gate netlist, with scan         ``build/flow/views/bch_decoder.v``
 SPEF, slow and fast             ``build/flow/views/bch_decoder_slow.spef``, ``_fast.spef``
 ==============================  ==============================================================
+
+Release 1.1's views come from ``make eco1-views`` and ``make eco1-release-views``, in the same
+files under ``views/1.1``, with the GDS in ``build/eco1/layout`` and the netlist and SPEF in
+``build/eco1/views``. Its models also leave out the recovery checks of the new ``hclk`` reset
+synchronizer, since ``rst_n`` is bounded inside the macro.
 
 The slow view is at 1.08 V and 125 C, and the fast view at 1.32 V and -40 C, with the SRAM's
 fast library at -55 C. Each Liberty view is written with one corner loaded and from the

@@ -119,6 +119,7 @@ ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v SCAN_REPORT=$(ECO
   VIEWS_DIR=$(ECO1_VIEWS) MODEL_CHECK_DIR=build/model_check/eco1 MODEL_CHECK_OPTIONS=--layout-only=rst_n:hclk \
   PATHS_LAYOUT=$(ECO1_LAYOUT) PATHS_OUT=build/paths/eco1 \
   MTBF_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(ECO1_LAYOUT)/$(DESIGN_NAME).spef MTBF_BUILD=build/mtbf/eco1 \
+  MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
   XCHECK_BUILD=build/xcheck/eco1 DESIGN_FILES="$(ECO1_RTL_FILES)"
 ECO1_OWN_CHECKS = eco1-lint scan-shift scan-shift-broken xcheck idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \

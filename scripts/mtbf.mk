@@ -11,7 +11,7 @@ MTBF_JOBS ?= 2
 
 mtbf:
 	python3 scripts/mtbf/synchronizer_mtbf.py --netlist $(MTBF_NETLIST) --spef $(MTBF_SPEF) \
-	  --out $(MTBF_BUILD) --jobs $(MTBF_JOBS)
+	  --out $(MTBF_BUILD) --jobs $(MTBF_JOBS) $(MTBF_OPTIONS)
 
 # A model section that the kit does not have must stop the run at the first deck
 mtbf-bad:

@@ -35,6 +35,7 @@ SECONDS_PER_YEAR = 3.156e7
 CONFIG_EDGES = 1 / (4 * CLOCK_PERIOD["hclk"])
 EVENT_EDGES = 2 / (256 * CLOCK_PERIOD["clk"])
 RESET_RELEASES = 1.0
+NUMBER_WORDS = {7: "seven", 8: "eight", 9: "nine"}
 
 SYNCHRONIZERS = [
     ("configuration request", "u_cdc_config.u_request_sync", "clk", "data", CONFIG_EDGES),
@@ -293,7 +294,14 @@ def main():
     parser.add_argument("--out", default="build/mtbf")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--models", default=MODELS, help="section of the kit's MOS corner library")
+    parser.add_argument("--reset-synchronizer", nargs=3, action="append", default=[],
+                        metavar=("RESET", "PREFIX", "CLOCK"),
+                        help="a further reset synchronizer, released once a second")
     args = parser.parse_args()
+    for reset, prefix, clock in args.reset_synchronizer:
+        if clock not in CLOCK_PERIOD:
+            fail(f"unknown clock {clock}")
+        SYNCHRONIZERS.append((f"{reset} into {clock}", prefix, clock, "reset", RESET_RELEASES))
 
     out = (ROOT / args.out).resolve()
     decks = out / "decks"
@@ -347,7 +355,8 @@ def main():
         failures += 10 ** -log_mtbf
         lines.append(f"{label:<27}{clock:>6}{rate:10.3g}{slack * 1e9:10.3f}{resolution * 1e9:8.3f}"
                      f"{resolution / tau:9.1f}{years(log_mtbf):>14}")
-    lines.append(f"{'all seven':<27}{'':>6}{'':>10}{'':>10}{'':>8}{'':>9}{years(-math.log10(failures)):>14}")
+    together = f"all {NUMBER_WORDS.get(len(SYNCHRONIZERS), len(SYNCHRONIZERS))}"
+    lines.append(f"{together:<27}{'':>6}{'':>10}{'':>10}{'':>8}{'':>9}{years(-math.log10(failures)):>14}")
 
     # A core reset inside the setup window of a status acceptance leaves the event request
     # flop with one core cycle before the flops it feeds sample it.
