@@ -1,5 +1,93 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which makes the configuration crossing a strict
+four-phase handshake through a reset of either side. It was made the way the specification's
+ECO rule asks: release 1.0's RTL, constraints and flow scripts are unchanged, and ``make`` still
+builds release 1.0's database byte for byte. The change is a patch in ``eco/`` on a copy of the
+sources, a script on release 1.0's routed database after its timing ECO, and a sign-off
+configuration of its own, ``signoff/bch_decoder_eco1.toml``, with the same locked limits.
+
+The fault of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the fabric side of the crossing belonged to the fabric reset. A core reset in
+the middle of a round left a stale acknowledge in the fabric side's synchronizer, and a short
+fabric reset with ``hclk`` faster than ``clk`` left one on its way back. The next request could
+then rise over an acknowledge that was still high, and the rounds ran out of step. The enables
+still crossed whole, because the core took the holding register only on a rising request, and
+every release 1.0 run passed. The tests of ECO 1 fail on release 1.0's RTL at all three clock
+settings, with 74 to 77 bound misses and 263 to 279 handshake violations each
+(``runs/eco1-crossing.rst``). Release 1.0's bound of 12 ``hclk`` plus 4 ``clk`` cycles for the
+enables was also too short for an ``hclk`` faster than ``clk``, and after a fabric reset it
+delivered the reset value of ``CTRL`` only after the release.
+
+The change
+~~~~~~~~~~
+
+Both sides of the handshake now belong to the core reset. A second ``bch_reset_sync`` on
+``hclk`` clears the request and the acknowledge synchronizer, the fabric reset no longer
+touches the handshake, and the two settle flops are gone. The specification and the interface
+state the protocol, what each reset alone does in each phase of a round, one bound of 8
+``hclk`` plus 12 ``clk`` cycles for the enables after a write, a fabric reset or the release of
+the core reset, and the range of ``hclk`` from one eighth to eight times the ``clk``
+frequency. The change was reviewed by reading before it was made (DR-16 to DR-19).
+
+On the routed layout the change added 14 cells (two scan flops and the bypass multiplexer of
+the new synchronizer, a tie cell and ten gates), removed 16 (the settle flops, their tie cell
+and 13 gates), resized and moved none, and rerouted 26 nets by the ECO's own count or 56 by
+the sign-off's frozen check. The new flops went into scan chain 7, whose length stays 472.
+The timing ECO changed nothing, and setup and hold slack are those of release 1.0 within
+3 ps (``runs/eco1-layout.rst``). The sign-off's frozen check holds ports, pins, pin order,
+outline, placement and clock tree to release 1.0's layout, except for the removed cells and
+the added flops, and its goals bound the frozen figures from the plan of the change.
+
+Views and build products of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are committed in ``views/1.1`` beside release 1.0's. ``make eco1-views`` writes them
+from the ECO's layout and ``make eco1-release-views`` copies them. The LEF equals release 1.0's.
+The models leave out the recovery checks of the new reset synchronizer, as release 1.0's leave
+out those of the ``clk`` synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or build product
+     - SHA-256
+   * - ``views/1.1/bch_decoder.lef``
+     - ``a068e7b89d664c7a411c3d8d901d96d69e3b08f8ffe34dd10cee1720900c15ec``
+   * - ``views/1.1/bch_decoder_slow.lib``
+     - ``11f522315dea76082a0848a50dc6dda59f1d08394833947ed634646d168502ae``
+   * - ``views/1.1/bch_decoder_fast.lib``
+     - ``d3af44a65d3d5887f99caf4bbf557a65f9a443de51c975898a442139b0249137``
+   * - ``views/1.1/bch_decoder_func.sdc``
+     - ``0285f7b717b7c4eb16dcfe1ca1388d03690c9b9c2aa33cbd68c1568dcc087bf6``
+   * - ``views/1.1/bch_decoder_shift.sdc``
+     - ``19c89b1b5eed1a72ccab2df424be1f65ec49e737ef0493a710851a632afcb82e``
+   * - ``views/1.1/bch_decoder_capture.sdc``
+     - ``e5c6e49113db9b43a97473e49dd75c9baee145bdbab454f6df8e381068701dff``
+   * - ``build/eco1/layout/bch_decoder.gds``, date records zeroed
+     - ``468fce781c6bc76b0e3f7b42fbce949810e8f4678d22c88fa24b6074a05fc335``
+   * - ``build/eco1/views/bch_decoder.v``
+     - ``4541b7e9b4ea1753bafd182104b9d9785a54336d81b0fbed202954c39702b9c0``
+   * - ``build/eco1/views/bch_decoder_slow.spef``, without ``*DATE``
+     - ``3034976f01694932711015c566499f3cdb46719858eacf2ba3072c459058bc64``
+   * - ``build/eco1/views/bch_decoder_fast.spef``, without ``*DATE``
+     - ``1ef63f2dc5e8d4faf6ef19df972fa8d03d507973110a1f4fcdbb8bcba97000a3``
+
+``make eco1-release-sums`` gives the last four.
+
+Sign-off runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@RUNS11@
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``bch_decoder`` is commit ``2546a3b``. It holds the hard macro that ``make
 views`` builds from the RTL of ``93763de`` through the timing ECO, and the views in ``views/``.
@@ -7,7 +95,7 @@ A fresh clone of that commit with an empty build folder passed ``make signoff`` 
 ``signoff run signoff/bch_decoder.toml --release`` (``runs/release-1.0.rst``).
 
 Views
------
+~~~~~
 
 The views that integration takes are committed in ``views/``. The sign-off's rebuilt check
 proves each equal to the one that ``make views`` builds, the Liberty figures within 1 %.
@@ -49,7 +137,7 @@ records and the SPEF ``*DATE`` line, and two builds of the same layout give the 
      - ``fea7ca6f632ec160da454b5f71899ee16a0fbf9eb68bac728b7122f509dd8ea6``
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 - ``runs/signoff-06.rst``: the whole sign-off with ``--record`` in the working tree, SIGNOFF
   PASS with 30 checks, and the idle window by the same power check.
@@ -62,7 +150,7 @@ Continuous integration (``bash .ci/run``, 14 steps) passed in a fresh clone with
 ``HOME`` in 13 minutes on ``1bb6eef``, which adds only the MTBF decks to the release.
 
 Open items
-----------
+~~~~~~~~~~
 
 No check of the sign-off is open, so ``signoff/pending`` and ``tb/pending`` are absent. These
 points stay open, each with its reason:
@@ -77,9 +165,10 @@ points stay open, each with its reason:
        that the bound unit checks catch live inside units, which the sign-off's flattened
        mutant copy does not keep (``doc/verification.rst``).
    * - configuration crossing after resets
-     - After a core reset in mid-round, and with an ``hclk`` faster than ``clk`` after short
-       fabric resets, the rounds run out of step. The enables still cross whole. No run covers
-       ``hclk`` above ``clk`` (``doc/verification.rst``).
+     - A known fault of release 1.0, fixed in release 1.1. After a core reset in mid-round, and
+       with an ``hclk`` faster than ``clk`` after short fabric resets, the rounds run out of
+       step. The enables still cross whole. Release 1.0's own bench has no run with ``hclk``
+       above ``clk``, and ECO 1's tests fail on it (``runs/eco1-crossing.rst``).
    * - synthesis warning FLOW-064
      - Clock gate enables are unknown in synthesis's own runs from power-up without a reset.
        No check runs the gates that way (``doc/verification.rst``).

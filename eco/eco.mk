@@ -78,7 +78,7 @@ define eco1_timing_view
 
 endef
 
-.PHONY: eco1-views eco1-release-views eco1-release-sums
+.PHONY: eco1-views eco1-release-views eco1-release-sums eco1-readme-image
 eco1-views: $(ECO1_VIEWS_STAMP)
 
 $(ECO1_VIEWS_STAMP): | $(ECO1_LAYOUT_STAMP)
@@ -104,6 +104,10 @@ $(ECO1_VIEWS_STAMP): | $(ECO1_LAYOUT_STAMP)
 eco1-release-views: $(ECO1_VIEWS_STAMP)
 	mkdir -p views/1.1
 	cp $(addprefix $(ECO1_VIEWS)/,$(RELEASE_VIEWS)) views/1.1/
+
+# The README's picture, of the shipped layout
+eco1-readme-image: $(ECO1_LAYOUT_STAMP)
+	convert $(ECO1_LAYOUT)/$(DESIGN_NAME).png -resize 480x -colors 64 doc/images/bch_decoder.png
 
 # Sums of the GDS, netlist and SPEF of release 1.1, without their build dates
 eco1-release-sums: $(ECO1_VIEWS_STAMP)

@@ -27,3 +27,31 @@ bch_decoder,setup_slack_ns,1.21182
 bch_decoder,synth_cells,33416
 bch_decoder,timed_endpoints,62866
 bch_decoder,wire_length_um,2.94232e+06
+bch_decoder_eco1,bench_alternating_sector_cycles,3373
+bch_decoder_eco1,bench_busy_end_ns,749956
+bch_decoder_eco1,bench_busy_start_ns,195811
+bch_decoder_eco1,bench_clean_latency_cycles,10
+bch_decoder_eco1,bench_clean_wait_cycles,2602
+bch_decoder_eco1,bench_early_stop_latency_cycles,224
+bch_decoder_eco1,bench_idle_end_ns,1.01442e+06
+bch_decoder_eco1,bench_idle_start_ns,993417
+bch_decoder_eco1,bench_latency_cycles,4417
+bch_decoder_eco1,bench_parallelism,4
+bch_decoder_eco1,bench_sector_cycles,4156
+bch_decoder_eco1,bench_single_sector_cycles,4157
+bch_decoder_eco1,bench_workload_sectors,28
+bch_decoder_eco1,cell_area_um2,903838
+bch_decoder_eco1,core_area_um2,3.09213e+06
+bch_decoder_eco1,die_area_um2,3.15235e+06
+bch_decoder_eco1,excepted_endpoints,124
+bch_decoder_eco1,exceptions,18
+bch_decoder_eco1,hold_slack_ns,0.071948
+bch_decoder_eco1,latency_cycles_over_search,261
+bch_decoder_eco1,max_delays_ns,24.166
+bch_decoder_eco1,period_ns,8.333
+bch_decoder_eco1,power_mw,15.9394
+bch_decoder_eco1,sector_cycles_over_search,0
+bch_decoder_eco1,setup_slack_ns,1.21174
+bch_decoder_eco1,synth_cells,33338
+bch_decoder_eco1,timed_endpoints,62867
+bch_decoder_eco1,wire_length_um,2.94298e+06
