@@ -84,7 +84,16 @@ out those of the ``clk`` synchronizers.
 Sign-off runs of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@RUNS11@
+- ``runs/eco1-crossing.rst``: the crossing tests on release 1.1 (pass) and on release 1.0's
+  RTL (fail at all three clock settings).
+- ``runs/eco1-layout.rst``: ECO 1 on release 1.0's routed layout, with the change list and the
+  slack before and after in every mode at slow and fast.
+- ``runs/signoff-eco1.rst``: the whole sign-off of the ECO configuration with ``--record`` in
+  the working tree, SIGNOFF PASS with 31 checks, frozen and goals included, and the own checks
+  on the ECO layout.
+- ``runs/release-1.1.rst``: ``make signoff`` in a fresh clone with an empty build folder,
+  release 1.0 and then ECO 1, and ``signoff run signoff/bch_decoder_eco1.toml --release``
+  after it. That file names the commit of release 1.1.
 
 Release 1.0
 -----------
