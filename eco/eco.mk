@@ -22,7 +22,7 @@ ECO1_RTL_SOURCE_HASH := $(call stage_hash,eco/rtl.patch $(RTL_FILES),eco/rtl.pat
 # RTL files of the patched copy, in the order of design.json
 ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco1-source eco1-bench eco1-crossing eco1-crossing-bad
+.PHONY: eco1-source eco1-bench eco1-crossing eco1-crossing-bad eco1-unit
 
 # Patched copy
 eco1-source: $(ECO1_SOURCE_STAMP)
@@ -50,6 +50,10 @@ ECO1_RELEASE_TESTS = $(ECO1_BUILD)/release-1.0-tests
 
 eco1-crossing: $(ECO1_SOURCE_STAMP)
 	bash $(ECO1_SRC)/tests/crossing/run_crossing.sh $(ECO1_SRC) $(ECO1_CROSSING)/eco1
+
+# Unit testbenches of the register bank and the crossings, on the patched copy
+eco1-unit: $(ECO1_SOURCE_STAMP)
+	OUT=$(abspath $(ECO1_BUILD)/unit) bash $(ECO1_SRC)/tests/unit/run_fabric.sh
 
 eco1-crossing-bad:
 	rm -rf $(ECO1_RELEASE_TESTS) && mkdir -p $(ECO1_RELEASE_TESTS)
@@ -127,7 +131,7 @@ ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v SCAN_REPORT=$(ECO
   XCHECK_BUILD=build/xcheck/eco1 DESIGN_FILES="$(ECO1_RTL_FILES)"
 ECO1_OWN_CHECKS = eco1-lint scan-shift scan-shift-broken xcheck idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \
-  eco1-equivalence eco1-equivalence-bad eco1-crossing eco1-crossing-bad
+  eco1-equivalence eco1-equivalence-bad eco1-unit eco1-crossing eco1-crossing-bad
 
 .PHONY: eco1-lint eco1-own-checks eco1-signoff
 
