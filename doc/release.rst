@@ -4,7 +4,10 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, which makes the configuration crossing a strict
+Release 1.1 of ``bch_decoder`` is commit ``bc9c586``. A fresh clone of it with an empty build
+folder passed ``make signoff``, which signs off release 1.0 and then ECO 1, and ``signoff run
+signoff/bch_decoder_eco1.toml --release`` (``runs/release-1.1.rst``). It is release 1.0 with
+ECO 1, which makes the configuration crossing a strict
 four-phase handshake through a reset of either side. It was made the way the specification's
 ECO rule asks: release 1.0's RTL, constraints and flow scripts are unchanged, and ``make`` still
 builds release 1.0's database byte for byte. The change is a patch in ``eco/`` on a copy of the
@@ -93,7 +96,11 @@ Sign-off runs of release 1.1
   on the ECO layout.
 - ``runs/release-1.1.rst``: ``make signoff`` in a fresh clone with an empty build folder,
   release 1.0 and then ECO 1, and ``signoff run signoff/bch_decoder_eco1.toml --release``
-  after it. That file names the commit of release 1.1.
+  after it. Both passed (SIGNOFF PASS, 31 and 32 checks with the record, and 32 at the release
+  bars), and the clone built the same layouts byte for byte.
+
+Continuous integration (``bash .ci/run``, 15 steps) passed in a fresh clone of ``bc9c586`` with
+an empty ``HOME`` in 15 minutes.
 
 Release 1.0
 -----------

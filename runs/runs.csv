@@ -22,3 +22,5 @@ release-1.0a,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,make signoff in a fre
 release-1.0b,b761d0136100,eco,1.212,0.000,0.072,0,0,903843,signoff --release on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS
 eco1-layout,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,make eco1-layout on release 1.0's layout (RTL with eco/rtl.patch): 14 cells added; 16 removed; 26 nets rerouted; router 0 DRC; 0 antennas
 signoff-eco1,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,whole sign-off --record of bch_decoder_eco1; frozen and goals; SIGNOFF PASS
+release-1.1a,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,make signoff in a fresh clone of bc9c586 from an empty build: release 1.0 then ECO 1; both SIGNOFF PASS with record 30/30; own checks pass on both layouts; same layouts byte for byte
+release-1.1b,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,signoff --release of bch_decoder_eco1 on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS

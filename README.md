@@ -17,9 +17,9 @@ configuration `signoff/bch_decoder_eco1.toml`. It passes the whole sign-off (SIG
 frozen included, `runs/signoff-eco1.rst`) and the project's own checks, and every target below
 is met. The RTL was frozen at `93763de`, from which `make views` still builds release 1.0's
 layout byte for byte; release 1.1's RTL is that RTL with `eco/rtl.patch` (`36ffeaf`). Release
-1.0 is commit `2546a3b` (`runs/release-1.0.rst`), and release 1.1 is the commit that
-`runs/release-1.1.rst` names, on which a fresh clone ran `make signoff` and the ECO
-configuration's `--release` run.
+1.0 is commit `2546a3b` (`runs/release-1.0.rst`), and release 1.1 is commit `bc9c586`, on which a fresh clone passed
+`make signoff` (release 1.0 and then ECO 1) and the ECO configuration's `--release` run
+(`runs/release-1.1.rst`).
 
 ## Targets and results
 
