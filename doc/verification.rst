@@ -214,7 +214,8 @@ where all three must fail (runs/eco1-crossing.rst).
 
 The unit bench of the crossings (``tests/unit/tb_bch_cdc.sv``) now takes the new ports, binds the
 same checker, holds the bound at 8 ``hclk`` plus 12 ``clk`` cycles and has a run with ``hclk``
-at eight times ``clk``. The ``core_reset`` run's bound in test mode is 8 ``hclk`` plus 12 ``clk``
+at eight times ``clk``. ``make eco1-unit`` runs it, with the register bank's, on the patched
+copy, and all six runs pass. The ``core_reset`` run's bound in test mode is 8 ``hclk`` plus 12 ``clk``
 cycles, as the interface now states.
 
 Zero-delay simulation cannot show a holding register that takes a mix of old and reset bits
