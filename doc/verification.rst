@@ -218,6 +218,12 @@ at eight times ``clk``. ``make eco1-unit`` runs it, with the register bank's, on
 copy, and all six runs pass. The ``core_reset`` run's bound in test mode is 8 ``hclk`` plus 12 ``clk``
 cycles, as the interface now states.
 
+The mutant check of the ECO configuration (``runs/signoff-eco1.rst``) draws again in the
+changed crossing. It caught 28 of 30 and 18 of 20. The new synchronizer's first stage without
+its reset is caught by ``+test=registers,config_crossing``, the settle flag's survivor is gone
+with the flag, and the four survivors are those of release 1.0 listed above (the slot phase and
+the root mask of all, the correction read valid and the slot head of control).
+
 Zero-delay simulation cannot show a holding register that takes a mix of old and reset bits
 when ``hresetn`` falls on a round's start edge (DR-16). The interface states that case, and no
 run covers it.
