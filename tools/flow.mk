@@ -23,7 +23,7 @@ endef
 # Stock flow on the router
 # $(1): targets of the stock Makefile, $(2): its work folder, by default the flow's own
 define run_layout_flow
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(or $(2),$(FLOW_BUILD)/orfs)) OPENROAD_EXE=$(LAYPNR) \
 	  NUM_CORES=$(FLOW_THREADS) $(1)
 endef
