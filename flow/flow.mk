@@ -22,10 +22,17 @@ stage_hash = $(firstword $(shell { cat $(2) /dev/null; echo '$(strip $(1))'; } |
 
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_OPTIONS),\
   $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
-FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(LAYOUT_TOOL_OPTIONS) $(FLOW_THREADS),\
-  flow/config.mk flow/outline.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl)
-PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),flow/scan_stitch.tcl flow/report_place.tcl)
+# Settings and hooks of each stage, whose content goes into its hash
+FLOW_CONFIG ?= flow/config.mk
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?= flow/config.mk flow/outline.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACE_INPUTS ?= flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS ?= flow/clock_gates.tcl flow/post_cts.tcl flow/clock_report.tcl
+ROUTE_INPUTS ?= flow/global_route.tcl flow/route_gate.tcl
+
+FLOORPLAN_HASH := $(call stage_hash,$(SYNTH_HASH) $(LAYOUT_TOOL_OPTIONS) $(FLOW_THREADS),$(FLOORPLAN_INPUTS))
+PLACE_HASH := $(call stage_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 
 SYNTH_STAMP = $(STAMPS)/synth-$(SYNTH_HASH)
 FLOORPLAN_STAMP = $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -57,7 +64,7 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	mkdir -p $(FLOW_BUILD)/floorplan
 	FLOW_NETLIST=$(abspath $(FLOW_BUILD)/synth/$(DESIGN_NAME).v) FLOW_OUT=$(abspath $(FLOW_BUILD)/floorplan) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-	  $(call run_layout_script,flow/floorplan.tcl,$(FLOW_BUILD)/floorplan/outline.log)
+	  $(call run_layout_script,$(FLOORPLAN_SCRIPT),$(FLOW_BUILD)/floorplan/outline.log)
 	cat $(FLOW_BUILD)/floorplan/outline.rpt
 	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS) $(FLOW_BUILD)/orfs/logs
 	$(call run_layout_flow,do-yosys do-1_synth do-floorplan)
@@ -86,7 +93,7 @@ check_floorplan = python3 scripts/check_floorplan.py --sram-lef $(SRAM_LEF) \
 
 check-floorplan: $(PLACE_STAMP)
 	python3 scripts/check_floorplan.py --sram-lef $(SRAM_LEF) --def $(PLACED_DEF) \
-	  --config flow/config.mk --outline-mk $(FLOW_BUILD)/floorplan/outline.mk \
+	  --config $(FLOW_CONFIG) --outline-mk $(FLOW_BUILD)/floorplan/outline.mk \
 	  --outline $(FLOW_BUILD)/floorplan/outline.rpt --scan $(ORFS_REPORTS)/scan_chains.rpt
 
 # The check must reject a layout that breaks every target
@@ -102,8 +109,8 @@ ECO_DIR = $(FLOW_BUILD)/eco
 ECO_MODES = func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture.sdc
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/fastroute.tcl
 
-CTS_HASH := $(call stage_hash,$(PLACE_HASH),flow/clock_gates.tcl flow/post_cts.tcl flow/clock_report.tcl)
-ROUTE_HASH := $(call stage_hash,$(CTS_HASH),flow/global_route.tcl flow/route_gate.tcl)
+CTS_HASH := $(call stage_hash,$(PLACE_HASH),$(CTS_INPUTS))
+ROUTE_HASH := $(call stage_hash,$(CTS_HASH),$(ROUTE_INPUTS))
 FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_image.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH) $(ECO_MODES) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS),\
   $(ECO_SCRIPTS) $(wildcard constraints/*.sdc))
