@@ -1185,3 +1185,144 @@ nets. Those came within 1 ps of the routed extraction in ``runs/eco-01.rst``, so
 setup margin leaves ample room for a changed net that routes longer than estimated. The hold
 margin is kept small because every hold buffer costs area and setup slack on a path that
 already meets the 50 ps hold uncertainty.
+
+
+Release 2.0 at P = 8
+--------------------
+
+Release 2.0 is release 1.1's design with ``CHIEN_PAR`` = 8, the parallelism that the
+requirements plan, laid out anew in its own outline. Releases 1.0 and 1.1 stay as they were
+released. Its RTL is release 1.1's with the one parameter changed in ``bch_pkg`` (``p8/rtl.patch``
+on the patched copy of release 1.1), and every later change must come from placed timing, a
+review finding or a failing test. Its limits are those of release 1.x, with P exactly 8, at
+most 2,100 cycles per corrected sector and at most 2,448 cycles of latency.
+
+Chien array at P = 8
+~~~~~~~~~~~~~~~~~~~~
+
+The structure is the one described under Chien array, with eight columns instead of four. The
+figures below were counted from the field's arithmetic (x^15 + x + 1), before any synthesis.
+
+.. list-table:: Chien array by parallelism
+   :header-rows: 1
+
+   * - Quantity
+     - P = 4
+     - P = 8
+   * - step multiply in the coefficient loop, worst output bit
+     - XOR of 5 bits, 3 levels
+     - XOR of 9 bits (alpha^128), 4 levels
+   * - column tree, worst output bit
+     - XOR of 44 bits, 6 levels
+     - XOR of 64 bits (column 7), 6 levels
+   * - column tree inputs, all columns
+     - 1,702
+     - 4,668
+   * - loads of one coefficient bit in the columns, mean and worst
+     - 6.7, 10
+     - 18.3, 28
+   * - search cycles
+     - 4,156
+     - 2,078
+
+The locator bus (17 coefficients, 255 bits) leaves the solver's queue registered, passes the
+17 constant scalings and lands in the staging register. It carries no timing burden, because
+the staging register loads while the previous search runs. The coefficient register is the
+array's hub. Each of its 255 bits feeds its own step multiply and, on average, 18 inputs of the
+column trees, so with the kit's fanout limit of 8 each bit drives a buffer tree of two levels.
+
+The coefficient loop is one cycle: coefficient register, buffer tree, step multiply of four XOR
+levels, load multiplexer, coefficient register. At the slow corner that is about 0.45 ns from
+clock to output, 0.5 ns of buffering, 4 x 0.3 ns of XOR, 0.3 ns of multiplexer and 0.15 ns of
+setup, about 2.6 ns against 8.333 ns less 0.25 ns of uncertainty (estimate). The column trees
+are six XOR levels after the same buffer tree, about 2.6 ns as well, and end in the column
+registers ahead of the zero detect. Both paths stay inside the array, so the array is placed as
+one block at the centre of the die, where its wires stay short whatever the placer does with
+the other units.
+
+Throughput and latency at P = 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With all four channels streaming one byte per cycle and every sector in error, the channels
+offer four sectors per 2,078 cycles and the Chien array takes one. The channels are therefore
+held back by ``tready``, and every other stage must keep the array busy. The table works
+through each stage in the steady state.
+
+.. list-table:: Steady state at P = 8, every sector in error
+   :header-rows: 1
+
+   * - Stage
+     - Work per sector
+     - Why the array never waits
+   * - syndrome units
+     - 2,078 cycles of input per channel
+     - each channel delivers a sector every 4 x 2,078 = 8,312 cycles, and there are four
+   * - solver
+     - at most 230 cycles alone, two sectors interleaved
+     - a locator is ready long before the search of the previous one ends (2,078 cycles)
+   * - locator queue and staging
+     - 2 entries, then the staging register
+     - the staging register loads during the search, so the next search starts in the cycle
+       after the last one ends
+   * - Chien array
+     - 2,078 cycles
+     - the bottleneck
+   * - correction
+     - at most 16 read-modify-writes, about 36 cycles
+     - it works on one list while the array fills the other
+   * - buffers
+     - 260 writes, at most 32 correction cycles, 256 release reads
+     - about 550 port cycles in each channel's turn of 8,312 cycles
+   * - release
+     - 256 beats and a status word
+     - 257 cycles against 2,078
+
+So the interval between search starts is 2,078 cycles plus the load, and the block releases one
+corrected sector every 2,078 to 2,080 cycles, within the 2,100 allowed. Each channel holds one
+half waiting for the array and fills the other. The latency of a lone sector follows the table
+under Throughput and latency: 287 cycles of pipeline around a search of 2,078, 2,365 in all
+against 2,448 allowed.
+
+The testbench runs at P = 8 on release 1.1's tests unchanged, so the ``workload`` and
+``latency`` runs report these figures directly.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline follows release 1.0's rule. The core is a rectangle of 1.3:1 whose area is the
+synthesized cell area, with every flop at the area of its scan twin, plus the four SRAMs, over
+0.46, snapped to whole rows and sites, with the same die margins. ``flow/p8/floorplan.tcl``
+computes it from the P = 8 netlist and it is frozen with the RTL in ``flow/p8/outline.mk``.
+The first P = 8 netlist (35,394 cells, 9,008 flops) gives a core of 2,024.64 x 1,557.36 um in a
+die of 2,043.84 x 1,572.48 um (3,213,898 um2).
+
+The pins keep release 1.1's edges and order (the streams north, the release and status south,
+AHB-Lite, clocks, resets and scan west), spread by the same rule over the gaps of the wider
+outline, so the chip's routing to the block keeps its order.
+
+Floorplan at P = 8
+~~~~~~~~~~~~~~~~~~
+
+The SRAM corners, halos, buffer rows and power grid stay as in release 1.x. Three changes
+follow from the P = 8 data flow and from the findings that release 1.0's floorplan left open.
+
+1. The Chien array is one block at the centre. Its registers and every gate whose loads all lie
+   inside the array (the column trees, the step multiplies and the load multiplexers, about
+   7,600 cells and 160,000 um2) are fenced during global placement into a rectangle of the
+   core's ratio at the core's centre, sized for 55 % density. The fence is removed before
+   repair and legalization, so that repair buffers can go where they are needed. In release
+   1.0 the array placed as two clusters, and its east half was the hottest spot of the
+   congestion map.
+2. Every clock gate sits with its registers, at the centre of its loads. In release 1.0 the
+   gates formed a cluster at the ``clk`` port, so that little of the tree ran ungated, and the
+   worst setup paths ran 1.5 to 1.8 mm from the channel pins to the gates of the syndrome
+   units. With the gates at their loads, the wake terms stay short, and the free part of the
+   tree reaches out to the gates instead. The idle power check must confirm that the block
+   stays within 15 %.
+3. Every input port has its own buffer at the core edge beside its pin. The stock port
+   buffering places those buffers with their loads, so in release 1.0 some port nets ran a
+   long way (``scan_in[5]``, ``scan_in[6]`` and ``ch2_tlast`` carried up to 0.23 pF), and the
+   Liberty models can only lump such a wire into the pin capacitance. The buffer is moved to
+   its pin after global placement and held there, and it drives the long wire. The
+   integration notes give the resulting bound on the input pin capacitance, and ``make
+   p8-input-cap`` holds both Liberty views to it.
