@@ -115,8 +115,9 @@ FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_image.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH) $(ECO_MODES) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS),\
   $(ECO_SCRIPTS) $(wildcard constraints/*.sdc))
 VIEW_MODES = func shift capture
+VIEW_MODEL_EXCEPTIONS ?= flow/model_exceptions.sdc
 VIEWS_HASH := $(call stage_hash,$(ECO_HASH) $(VIEW_MODES),flow/handoff.tcl flow/timing_view.tcl \
-  flow/model_exceptions.sdc $(VIEW_MODES:%=constraints/%.sdc))
+  $(VIEW_MODEL_EXCEPTIONS) $(VIEW_MODES:%=constraints/%.sdc))
 
 CTS_STAMP = $(STAMPS)/cts-$(CTS_HASH)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_HASH)
@@ -254,7 +255,7 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 	done
 	cp $(VIEWS_FROM)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).v
 	awk '/^set_driving_cell/ {skip = 1} !skip {print} {if (!/\\$$/) skip = 0}' \
-	  $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc | cat - flow/model_exceptions.sdc > $(VIEWS_DIR)/timing_model.sdc
+	  $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc | cat - $(VIEW_MODEL_EXCEPTIONS) > $(VIEWS_DIR)/timing_model.sdc
 	FLOW_DB=$(abspath $(VIEWS_FROM)/$(DESIGN_NAME).odb) VIEW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef) \
 	  VIEW_CORNER=slow VIEW_LIBS="$(VIEW_LIBS_slow)" FLOW_OUT=$(abspath $(VIEWS_DIR)) DESIGN_NAME=$(DESIGN_NAME) \
 	  $(call run_layout_script,flow/timing_view.tcl,$(VIEWS_DIR)/timing_view_slow.log)
