@@ -37,7 +37,12 @@ def read_settings(paths):
                 continue
             match = re.match(r"(?:export\s+)?([A-Z_0-9]+)\s*(\?|:|\+)?=\s*(.*)$", line)
             if match:
-                settings[match.group(1)] = match.group(3).strip()
+                name, operator, value = match.group(1), match.group(2), match.group(3).strip()
+                if operator == "?" and name in settings:
+                    continue
+                if operator == "+" and name in settings:
+                    value = (settings[name] + " " + value).strip()
+                settings[name] = value
             elif not re.match(r"-?include\s|[a-zA-Z_]+\s*:?=", line):
                 raise CheckError(f"{path}:{number}: unparsed line: {line}")
     return settings
@@ -83,6 +88,71 @@ def read_lef_size(path, macro):
     if not match:
         raise CheckError(f"{path}: no size of {macro}")
     return float(match.group(1)), float(match.group(2))
+
+
+def read_pin_order_lef(path):
+    """Signal pins of a block abstract by the centre of their first RECT, and its SIZE."""
+    text = read(path)
+    macros = list(re.finditer(r"^\s*MACRO\s+(\S+)", text, re.M))
+    if len(macros) != 1:
+        raise CheckError(f"{path}: {len(macros)} macros, one expected")
+    size = re.compile(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", re.M).search(text, macros[0].end())
+    if not size:
+        raise CheckError(f"{path}: no SIZE of {macros[0].group(1)}")
+    pins = {}
+    name = None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if name is None:
+            if words[0] == "PIN":
+                if len(words) != 2:
+                    raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+                name, use, rect = words[1], "SIGNAL", None
+            continue
+        if words == ["END", name]:
+            if use not in ("POWER", "GROUND"):
+                if rect is None:
+                    raise CheckError(f"{path}:{number}: pin {name} has no RECT")
+                pins[name.replace("\\", "")] = rect
+            name = None
+        elif words[0] in ("PIN", "MACRO", "END") and len(words) <= 2 and words != ["END"]:
+            raise CheckError(f"{path}:{number}: pin {name} has no END")
+        elif words[0] == "USE":
+            use = words[1].rstrip(";")
+        elif words[0] == "RECT" and rect is None:
+            match = re.match(r"RECT\s+(?:MASK\s+\d+\s+)?(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;$",
+                             line.strip())
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed line: {line.strip()}")
+            lx, ly, ux, uy = [float(value) for value in match.groups()]
+            rect = ((lx + ux) / 2, (ly + uy) / 2)
+    if name is not None:
+        raise CheckError(f"{path}: pin {name} has no END")
+    if not pins:
+        raise CheckError(f"{path}: no signal pins")
+    width, height = float(size.group(1)), float(size.group(2))
+    for name, (x, y) in sorted(pins.items()):
+        if not edge_of(x, y, width, height):
+            raise CheckError(f"{path}: pin {name} at ({x:.2f}, {y:.2f}) is on no edge")
+    return (width, height), pins
+
+
+def edge_of(x, y, width, height, tolerance=2.0):
+    distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+    edge = min(distances, key=distances.get)
+    return edge if abs(distances[edge]) <= tolerance else None
+
+
+def pin_order(pins, width, height):
+    """Pin names of each edge, west to east on north and south, south to north on west and east."""
+    order = {"north": [], "south": [], "west": [], "east": []}
+    for name, (x, y) in pins.items():
+        edge = edge_of(x, y, width, height)
+        if edge:
+            order[edge].append(((x if edge in ("north", "south") else y), name))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in order.items()}
 
 
 def def_sections(text, path):
@@ -176,11 +246,13 @@ def close(a, b, tolerance=0.006):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--config", required=True, action="append",
+                        help="flow settings (config.mk), read in the order given")
     parser.add_argument("--outline-mk", required=True, help="outline settings (DIE_AREA, CORE_AREA)")
     parser.add_argument("--outline", required=True, help="floorplan report of the outline")
     parser.add_argument("--scan", required=True, help="scan stitching report")
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--pin-order-lef", help="abstract whose pin order every edge must keep")
     args = parser.parse_args()
 
     failures = []
@@ -190,7 +262,7 @@ def main():
         if not condition:
             failures.append(message)
 
-    settings = read_settings([args.config, args.outline_mk])
+    settings = read_settings(args.config + [args.outline_mk])
     outline = read_outline(args.outline)
     chains, scan_flops = read_scan(args.scan)
     sram_width, sram_height = read_lef_size(args.sram_lef, SRAM)
@@ -285,6 +357,27 @@ def main():
             counts[want] += 1
     check(not misplaced, "pins on their edges (north %d, south %d, west %d)%s" % (
         counts["north"], counts["south"], counts["west"], "" if not misplaced else ": " + ", ".join(misplaced[:8])))
+
+    # Pin order against the reference abstract
+    # Only the order along each edge is compared, because the reference may have another outline.
+    if args.pin_order_lef:
+        (lef_width, lef_height), lef_pins = read_pin_order_lef(args.pin_order_lef)
+        reference = pin_order(lef_pins, lef_width, lef_height)
+        placed_pins = {name: (place[0] - die_lx, place[1] - die_ly)
+                       for name, (layer, place, use) in layout["pins"].items()
+                       if use not in ("POWER", "GROUND") and place is not None}
+        actual = pin_order(placed_pins, die_ux - die_lx, die_uy - die_ly)
+        lef_name = args.pin_order_lef.rsplit("/", 1)[-1]
+        for edge in ("north", "south", "west", "east"):
+            want, got = reference[edge], actual[edge]
+            mismatch = ""
+            for index in range(max(len(want), len(got))):
+                expected = want[index] if index < len(want) else "no pin"
+                found = got[index] if index < len(got) else "no pin"
+                if expected != found:
+                    mismatch = f": pin {index + 1} is {found}, {expected} in the reference"
+                    break
+            check(not mismatch, f"pin order on the {edge} edge as in {lef_name} ({len(want)} pins){mismatch}")
 
     # Routing layers
     check(settings["MIN_ROUTING_LAYER"] in ("Metal1", "Metal2"),
