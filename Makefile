@@ -11,7 +11,10 @@ include scripts/views.mk
 include scripts/paths.mk
 include scripts/mtbf.mk
 include eco/eco.mk
+include p8/p8.mk
+include tools/units.mk
 include tools/eco1_equivalence.mk
+include tools/p8_equivalence.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -47,6 +50,13 @@ help:
 	@echo "make eco1-layout   ECO 1 on release 1.0's routed layout, then the timing ECO"
 	@echo "make eco1-views    hand-off views of release 1.1; eco1-release-views copies them to views/1.1"
 	@echo "make eco1-signoff  the whole sign-off of ECO 1 and the own checks on its layout"
+	@echo "make p8-source     release 2.0's sources: release 1.1's patched copy at P = 8"
+	@echo "make p8-bench      lock, design and testbench checks of release 2.0"
+	@echo "make p8-place      release 2.0's synthesis, floorplan and placement (p8-early, p8-check-floorplan)"
+	@echo "make p8-views      release 2.0's layout to GDS, timing ECO and hand-off views"
+	@echo "make p8-unit-cells cells by unit from a synthesis that keeps the units (P = 8)"
+	@echo "make p8-input-cap  input pin capacitance of release 2.0's views against its bounds"
+	@echo "make p8-signoff    the whole sign-off of release 2.0 and the own checks on its layout"
 	@echo "make signoff       every level to GDS and the whole sign-off, release 1.0 and then ECO 1"
 
 # Reference model

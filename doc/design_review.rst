@@ -265,3 +265,73 @@ exceeded. Its findings concern what the documents promised.
        slower clock.
      - The sign-off's crossing check, which needs an entry for the new reset synchronizer, and
        ``+test=config_crossing``, whose core resets start at 0.01 ns, well below the minimum.
+
+Release 2.0 at P = 8 had the same kind of review, by reading the requirements, the
+specification's plan of release 2.0 and the change (the RTL at P = 8 and the floorplan
+scripts), before the change landed. It simulated the P = 8 RTL against a decoder of its own
+with every output checked bit for bit: four channels streaming with 16 errors in every sector
+(2,078.2 cycles per sector, worst interval 2,087), the release stream stalled for 54,000
+cycles, four syndrome sets reaching the solver in one cycle, locators of degree 31 and of
+degree 16 with another root count, errors at the word edges, in the last group of eight
+positions and in parity only, and a lone sector (2,343 cycles of latency). It recomputed the
+outline, the XOR counts and levels of the array and its fanout, and found no fault in any of
+them. It estimated about 1 mW more idle power for the clock gates at their loads, about
+5 points of the 15 % limit, without a failing case, which the idle power check on the P = 8
+layout decides. Its findings concern the floorplan scripts and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - The fence took every gate whose loads all lay in the array. The solver's 255 queue
+       select multiplexers feed only the array's scalings, so they joined the fence with their
+       select buffers, and both queue entries (510 wires instead of 255) ran from the solver
+       into the array. A small netlist of the same structure, with the script unchanged, listed
+       the multiplexers as members.
+     - moderate
+     - A gate joins the fence only if it also reads no register outside the array, so the
+       queue select stays with the solver. The plan said the locator bus leaves the queue
+       registered, and now describes the select.
+     - The fence's report of members, and global routing of the P = 8 placement without
+       overflow (``runs/p8-floorplan.rst``).
+   * - DR-21
+     - The port buffer script stopped global placement (error FLP 962) when an input had no
+       buffer, and the stock port buffering skips an input that the constraints hold constant.
+       A netlist with an input under ``set_case_analysis`` stopped so.
+     - moderate
+     - No change. The flow's constraints leave ``scan_en`` and ``test_mode`` free, so every
+       input with loads gets a buffer, and the stop is wanted: an input left without a buffer
+       at its pin would break the input capacitance bound.
+     - Every P = 8 placement, whose log lists the 76 buffers moved, and CI's flow through
+       global placement on release 2.0's design.
+   * - DR-22
+     - The plan sized the fence for 55 % and kept the placement density of 0.55, while the
+       scripts under review used 42 % and 0.45.
+     - minor
+     - The plan now gives the densities that the scripts use (33 % and 0.42) and the global
+       routes that led to them.
+     - The route gate of the P = 8 layout, which stops on any overflow.
+   * - DR-23
+     - The worst output bit of the step multiply was put on alpha^128, whose worst row has 5
+       bits. The 9-bit rows belong to alpha^104 and alpha^112.
+     - minor
+     - Corrected in the plan. The count and the four levels stand.
+     - Placed timing of the coefficient loop.
+   * - DR-24
+     - By the plan's own figures per level, the column tree path is 2.9 ns, not 2.6 ns.
+     - minor
+     - Corrected in the plan. About 5.2 ns remain.
+     - Placed timing at the slow corner.
+   * - DR-25
+     - A sector writes 256 words, not 260, and the next search starts exactly 2,078 cycles
+       after the last, because the coefficient register loads in the last search cycle, not
+       after it.
+     - minor
+     - Corrected in the plan.
+     - ``+test=workload`` (``sector_cycles`` 2,078).

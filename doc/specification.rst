@@ -1211,7 +1211,7 @@ figures below were counted from the field's arithmetic (x^15 + x + 1), before an
      - P = 8
    * - step multiply in the coefficient loop, worst output bit
      - XOR of 5 bits, 3 levels
-     - XOR of 9 bits (alpha^128), 4 levels
+     - XOR of 9 bits (alpha^104 and alpha^112), 4 levels
    * - column tree, worst output bit
      - XOR of 44 bits, 6 levels
      - XOR of 64 bits (column 7), 6 levels
@@ -1225,9 +1225,9 @@ figures below were counted from the field's arithmetic (x^15 + x + 1), before an
      - 4,156
      - 2,078
 
-The locator bus (17 coefficients, 255 bits) leaves the solver's queue registered, passes the
-17 constant scalings and lands in the staging register. It carries no timing burden, because
-the staging register loads while the previous search runs. The coefficient register is the
+The locator bus (17 coefficients, 255 bits) leaves the solver through a 2:1 select of its two
+queue entries, passes the 17 constant scalings and lands in the staging register. It carries
+no timing burden, because the staging register loads while the previous search runs. The coefficient register is the
 array's hub. Each of its 255 bits feeds its own step multiply and, on average, 18 inputs of the
 column trees, so with the kit's fanout limit of 8 each bit drives a buffer tree of two levels.
 
@@ -1235,8 +1235,8 @@ The coefficient loop is one cycle: coefficient register, buffer tree, step multi
 levels, load multiplexer, coefficient register. At the slow corner that is about 0.45 ns from
 clock to output, 0.5 ns of buffering, 4 x 0.3 ns of XOR, 0.3 ns of multiplexer and 0.15 ns of
 setup, about 2.6 ns against 8.333 ns less 0.25 ns of uncertainty (estimate). The column trees
-are six XOR levels after the same buffer tree, about 2.6 ns as well, and end in the column
-registers ahead of the zero detect. Both paths stay inside the array, so the array is placed as
+are six XOR levels after the same buffer tree, about 2.9 ns, and end in the column registers
+ahead of the zero detect. Both paths stay inside the array, so the array is placed as
 one block at the centre of the die, where its wires stay short whatever the placer does with
 the other units.
 
@@ -1262,7 +1262,7 @@ through each stage in the steady state.
      - a locator is ready long before the search of the previous one ends (2,078 cycles)
    * - locator queue and staging
      - 2 entries, then the staging register
-     - the staging register loads during the search, so the next search starts in the cycle
+     - the staging register loads during the search, and the next search starts in the cycle
        after the last one ends
    * - Chien array
      - 2,078 cycles
@@ -1271,14 +1271,15 @@ through each stage in the steady state.
      - at most 16 read-modify-writes, about 36 cycles
      - it works on one list while the array fills the other
    * - buffers
-     - 260 writes, at most 32 correction cycles, 256 release reads
-     - about 550 port cycles in each channel's turn of 8,312 cycles
+     - 256 writes, at most 32 correction cycles, 256 release reads
+     - 544 port cycles at most in each channel's turn of 8,312 cycles
    * - release
      - 256 beats and a status word
      - 257 cycles against 2,078
 
-So the interval between search starts is 2,078 cycles plus the load, and the block releases one
-corrected sector every 2,078 to 2,080 cycles, within the 2,100 allowed. Each channel holds one
+The coefficient register loads in the last cycle of the previous search, so searches start
+exactly 2,078 cycles apart, and the block releases one corrected sector every 2,078 cycles,
+within the 2,100 allowed. Each channel holds one
 half waiting for the array and fills the other. The latency of a lone sector follows the table
 under Throughput and latency: 287 cycles of pipeline around a search of 2,078, 2,365 in all
 against 2,448 allowed.
@@ -1307,12 +1308,20 @@ The SRAM corners, halos, buffer rows and power grid stay as in release 1.x. Thre
 follow from the P = 8 data flow and from the findings that release 1.0's floorplan left open.
 
 1. The Chien array is one block at the centre. Its registers and every gate whose loads all lie
-   inside the array (the column trees, the step multiplies and the load multiplexers, about
-   7,600 cells and 160,000 um2) are fenced during global placement into a rectangle of the
-   core's ratio at the core's centre, sized for 55 % density. The fence is removed before
-   repair and legalization, so that repair buffers can go where they are needed. In release
-   1.0 the array placed as two clusters, and its east half was the hottest spot of the
-   congestion map.
+   inside the array and which reads no register outside it (the scalings, the column trees,
+   the step multiplies and the load multiplexers, about 7,600 cells and 160,000 um2) are
+   fenced during global placement into a rectangle of the core's ratio at the core's centre.
+   The solver's queue select stays out, although it feeds only the array, because inside the
+   fence it would pull both queue entries, 510 wires, into the array. The fence is removed
+   before repair and legalization, so that repair buffers can go where they are needed. In
+   release 1.0 the array placed as two clusters, and its east half was the hottest spot of
+   the congestion map.
+
+   The fence is sized for 33 % density and the placement density is 0.42, against 0.55 in
+   release 1.x. The hub of the array, where each of the 255 coefficient bits fans out to the
+   eight columns, needs the room. With a fence at 55 % and the placement density at 0.55,
+   global routing overflowed there by 221 tracks, at 42 % and 0.45 by 56, at 36 % and 0.42 by
+   1, and at 33 % and 0.42 it ended clean (``runs/p8-floorplan.rst``).
 2. Every clock gate sits with its registers, at the centre of its loads. In release 1.0 the
    gates formed a cluster at the ``clk`` port, so that little of the tree ran ungated, and the
    worst setup paths ran 1.5 to 1.8 mm from the channel pins to the gates of the syndrome
@@ -1323,6 +1332,8 @@ follow from the P = 8 data flow and from the findings that release 1.0's floorpl
    buffering places those buffers with their loads, so in release 1.0 some port nets ran a
    long way (``scan_in[5]``, ``scan_in[6]`` and ``ch2_tlast`` carried up to 0.23 pF), and the
    Liberty models can only lump such a wire into the pin capacitance. The buffer is moved to
-   its pin after global placement and held there, and it drives the long wire. The
-   integration notes give the resulting bound on the input pin capacitance, and ``make
-   p8-input-cap`` holds both Liberty views to it.
+   its pin after global placement and held there, and it drives the long wire. Where repair
+   has folded the stock buffer into its load, a new one is inserted at the pin. The root
+   inverter of each clock tree is moved next to its pin in the same way once the tree is
+   built. The integration notes give the resulting bounds on the input pin capacitance, and
+   ``make p8-input-cap`` holds both Liberty views to them.
