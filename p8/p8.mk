@@ -27,9 +27,22 @@ $(P8_SOURCE_STAMP): $(ECO1_SOURCE_STAMP)
 	patch -s -d $(P8_SRC) -p1 --no-backup-if-mismatch < p8/rtl.patch
 	mkdir -p $(P8_STAMPS) && rm -f $(P8_STAMPS)/source-* && touch $@
 
-# Lock, design and testbench checks of release 2.0's configuration
+# Lock, design and testbench checks of release 2.0's configuration, its coverage and mutants
+.PHONY: p8-coverage p8-mutants p8-unit
 p8-bench: $(P8_SOURCE_STAMP)
 	signoff run $(P8_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/p8-bench
+
+p8-coverage: $(P8_SOURCE_STAMP)
+	signoff run $(P8_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out $(SIGNOFF_OUT)/p8-coverage
+
+p8-mutants: $(P8_SOURCE_STAMP)
+	signoff run $(P8_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_OUT)/p8-mutants
+
+# Unit testbenches of the copy: the solver and the Chien array at P = 8, the register bank and
+# the crossings
+p8-unit: $(P8_SOURCE_STAMP)
+	sh $(P8_SRC)/tests/unit/run_units.sh 8
+	OUT=$(abspath $(P8_BUILD)/unit) bash $(P8_SRC)/tests/unit/run_fabric.sh
 
 # Layout of release 2.0
 # The stages of flow/flow.mk run in a make of their own on the copy's RTL, with the settings
