@@ -57,7 +57,7 @@ help:
 	@echo "make p8-unit-cells cells by unit from a synthesis that keeps the units (P = 8)"
 	@echo "make p8-input-cap  input pin capacitance of release 2.0's views against its bounds"
 	@echo "make p8-signoff    the whole sign-off of release 2.0 and the own checks on its layout"
-	@echo "make signoff       every level to GDS and the whole sign-off, release 1.0 and then ECO 1"
+	@echo "make signoff       every release to GDS, the whole sign-off and the own checks of each"
 
 # Reference model
 model-test:
@@ -96,11 +96,23 @@ test: model-test lint lint-bad p8-lint bench eco1-bench p8-bench unit p8-unit p8
 OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floorplan-bad \
   scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad
-# Release 1.0 first, then ECO 1 (release 1.1) on its layout
-signoff: $(VIEWS_STAMP)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
+# Every release to GDS first: release 1.0, ECO 1 (release 1.1) on its layout, and release 2.0.
+# The sign-off of releases 1.0 and 1.1 then runs beside that of release 2.0 and its own checks,
+# 7 jobs each, and the own checks of releases 1.0 and 1.1 come last, since several checks share
+# folders. The layouts keep their pinned thread counts (8 for release 1.0, 7 for release 2.0).
+.PHONY: signoff-releases-1 signoff-release-2
+signoff:
+	$(MAKE) --no-print-directory views eco1-views p8-views
+	$(MAKE) --no-print-directory -j 2 signoff-releases-1 signoff-release-2 SIGNOFF_JOBS=7
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory eco1-own-checks
+
+signoff-releases-1:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder_eco1
+
+signoff-release-2:
+	$(MAKE) --no-print-directory p8-signoff
 
 # The README's picture, made from the routed layout's image
 readme-image: $(ECO_STAMP)
