@@ -8,12 +8,91 @@ clock of 120 MHz, a fabric clock of 60 MHz with an AHB-Lite bus on it, two reset
 pair fed from TopMetal2, and its neighbours on the sides given below. Behaviour at the ports and
 registers is given in the interface description.
 
-The shipped layout is release 1.1, which is release 1.0 with ECO 1 on its routed layout
-(``doc/release.rst``). ECO 1 changed 30 cells of the configuration crossing and no pin, and its
-views are committed in ``views/1.1``. Figures come from the hand-off layout of release 1.0,
+The newest layout is release 2.0, which runs the Chien search at the planned parallelism of 8
+and so releases one corrected sector every 2,078 cycles instead of 4,156. It is a layout of its
+own, in a larger outline with the same pins in the same order, and its views are in
+``views/2.0``. The section below gives what differs for release 2.0. Everything else in these
+notes holds for every release, and its figures come from the hand-off layout of release 1.0,
 built by ``make views`` through the timing ECO, and from the whole sign-off run recorded in
-``runs/signoff-06.rst``, unless another run is named. ECO 1 moved them by at most 3 ps of slack
-(``runs/eco1-layout.rst``), and its own sign-off is in ``runs/signoff-eco1.rst``.
+``runs/signoff-06.rst``, unless another run is named. Release 1.1 is release 1.0 with ECO 1 on
+its routed layout (``doc/release.rst``), which changed 30 cells of the configuration crossing
+and no pin, moved the figures by at most 3 ps of slack (``runs/eco1-layout.rst``), and has its
+views in ``views/1.1``.
+
+Release 2.0
+-----------
+
+The macro grew with the Chien array. Release 2.0's figures come from its hand-off layout, built
+by ``make p8-views`` from the RTL frozen at ``e627a8c``, and from its whole sign-off
+(``runs/signoff-p8.rst``).
+
+.. list-table:: Release 2.0 against release 1.x
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.x
+   * - die (macro outline)
+     - 2,043.84 x 1,572.48 um (3,213,898 um2)
+     - 2,024.16 x 1,557.36 um
+   * - core
+     - 2,024.64 x 1,557.36 um at (9.6, 7.56), aspect 1.3000, 46.07 % at the floorplan (35,394
+       synthesized cells and four SRAMs)
+     - 2,004.96 x 1,542.24 um, 45.90 %
+   * - north pins
+     - x = 980.64 to 1,063.20, every 1.92
+     - x = 971.04 to 1,053.60
+   * - south pins
+     - x = 939.36 to 1,104.48, every 1.92
+     - x = 929.76 to 1,094.88
+   * - west pins
+     - y = 695.52 to 876.96, every 1.68
+     - y = 687.96 to 869.40
+   * - supply straps (TopMetal1, every 75.6 um)
+     - 27 ``VDD`` from x = 59.4, 27 ``VSS`` from x = 21.6
+     - 26 ``VDD``, 27 ``VSS``
+   * - ``clk`` pin capacitance, slow and fast
+     - 23.2 fF, 25.6 fF
+     - 33.5 fF (slow)
+   * - ``hclk`` pin capacitance, slow and fast
+     - 12.1 fF, 13.2 fF
+     - 23.0 fF (slow)
+   * - largest other input capacitance
+     - 8.8 fF (``ch2_tdata[0]``, slow)
+     - 226 fF (``scan_in[6]``, slow)
+   * - ``clk`` insertion, earliest and latest sinks (Liberty, 0.1 ns slew), slow
+     - 1.55 and 2.98 ns, mean at the registers 2.79 ns
+     - 0.96 and 2.38 ns, mean 2.24 ns
+   * - ``clk`` insertion, fast
+     - 0.71 and 1.29 ns, mean 1.26 ns
+     - 0.43 and 1.01 ns, mean 0.99 ns
+   * - ``hclk`` insertion, slow and fast
+     - 0.91 to 0.93 ns, 0.38 to 0.42 ns
+     - 0.79 to 0.82 ns, 0.34 to 0.38 ns
+   * - leakage, slow corner
+     - 63.3 uW
+     - 61.2 uW
+
+The pins keep release 1.1's order on every edge and shift with the wider gaps, so a chip that
+routes to release 1.x reaches release 2.0 with the same order and a shift of about 10 um.
+
+Every input but the clocks has a buffer of its own (``sg13g2_buf_4``) at the core edge beside
+its pin, and each clock the root inverter of its tree. The Liberty views therefore hold no
+long input wire. The bounds are 10 fF for every input and 30 fF for ``clk`` and ``hclk``, in
+both views, and ``make p8-input-cap`` holds the views to them. The same check fails on release
+1.0's views. The lumped wires of the known limits below concern release 1.x only.
+
+The ``clk`` tree is about 0.55 ns longer at the slow corner than in release 1.x, because the
+clock gates now sit with their registers and the free tree runs out to them. The chip's tree
+must lead the macro's clock pins by that much more. The insertion delays above are the ones to
+balance against.
+
+Over the busy window of the sustained workload the macro draws 25.11 mW at the typical corner
+(15.94 mW in release 1.x), since the array searches twice the sectors, and 3.21 mW in the idle
+window, 12.8 % of busy, by the sign-off's power check. The grid holds the static drop to
+0.041 % on ``VDD`` and 0.037 % on ``VSS``. ``make model-check`` passes on release 2.0's views at
+both corners (396 slacks of 236 ports each, no input with a lumped wire), and the worst
+synchronizer MTBF is 6.3e18 years, the same as release 1.x's (``runs/signoff-p8.rst``).
 
 Outline and pins
 ----------------
@@ -458,8 +537,9 @@ Known limits
 - The IR drop is the macro's own share, with ideal TopMetal1 feeds and the SRAMs as abstracts.
 - Power figures rest on activity without cell delays, so glitches are not counted.
 - The macro has no memory BIST, and scan does not reach the SRAM arrays.
-- The long input nets of ``scan_in[5]``, ``scan_in[6]`` and ``ch2_tlast`` are lumped into their
-  pin capacitance in the Liberty views.
+- In release 1.x the long input nets of ``scan_in[5]``, ``scan_in[6]`` and ``ch2_tlast`` are
+  lumped into their pin capacitance in the Liberty views. Release 2.0 has a buffer at every
+  input pin.
 
 The sign-off status of the hand-off layout, and any open item, is given in the README and in
 ``doc/release.rst``.

@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``bch_decoder`` runs the Chien search at the planned parallelism of 8, so the
+block releases one corrected sector every 2,078 cycles with all four channels streaming,
+against 4,156 in release 1.x. Its RTL is release 1.1's with ``CHIEN_PAR`` = 8 and nothing else
+(``p8/rtl.patch`` on release 1.1's patched copy), frozen with the outline at ``e627a8c``. It
+is laid out anew from the netlist to GDS in its own outline by ``make p8-views``, and signed
+off against its own locked limits by ``signoff/bch_decoder_p8.toml``. Releases 1.0 and 1.1 stay
+as they were released, and ``make`` still builds them.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The Chien array has eight columns, and the throughput and latency bounds are those of P = 8:
+  2,100 cycles per sector (2,078 measured) and 2,448 cycles of latency (2,339 measured).
+- The outline follows release 1.0's rule from the P = 8 netlist: a die of 2,043.84 x
+  1,572.48 um (3,213,898 um2) against 2,024.16 x 1,557.36 um. The pins keep their edges and
+  release 1.1's order, about 10 um further out on each edge (``doc/integration.rst``).
+- The floorplan was redesigned for the wider array and closes the findings that release 1.0
+  left open: the Chien array is fenced at the centre during placement, every clock gate sits
+  with its registers, and every input has a buffer at its pin and each clock its root
+  inverter. The views therefore carry no long input wire, and the input capacitance is
+  bounded (10 fF, 30 fF for the clocks). The plan was reviewed by reading before the change
+  landed (DR-20 to DR-25).
+- Setup slack is +1.078 ns at the slow corner (release 1.1: +1.212 ns), now on a column tree of
+  the Chien array, and hold +0.080 ns at the fast corner. The block places 44,987 cells
+  (42,870), busy power is 25.11 mW (15.94 mW), and idle power is 12.85 % of busy (9.74 %).
+- The ``clk`` tree is about 0.55 ns longer, so the chip's tree must lead the macro's clock pin
+  by that much more.
+
+Views and build products of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are committed in ``views/2.0``. ``make p8-views`` writes them and ``make
+p8-release-views`` copies them. The sign-off's rebuilt check proves each equal to the one that
+``make p8-views`` builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or build product
+     - SHA-256
+   * - ``views/2.0/bch_decoder.lef``
+     - ``8af32ced3a15d802fb19ec1575defb6863a4678b5d7991091326ddfb188f901c``
+   * - ``views/2.0/bch_decoder_slow.lib``
+     - ``8b085b32c127516eea9076dea83aab74069654a7ecdb4681cef690ba8e0adbc0``
+   * - ``views/2.0/bch_decoder_fast.lib``
+     - ``a9e8db4a58805259c9a64dc90f29ea384e49c50ab6ca6a53006a9f6beec14fc5``
+   * - ``views/2.0/bch_decoder_func.sdc``
+     - ``dd71e6b2833178d199deda7fa5d98335b5f7f88164c998d1f50216eb31902f04``
+   * - ``views/2.0/bch_decoder_shift.sdc``
+     - ``7b63ebd00a3a06fbf39e8532be8025dee25d633cedff8e16476fd62f53a1de2d``
+   * - ``views/2.0/bch_decoder_capture.sdc``
+     - ``af3f176ba84a0719489e68bd87f300f04cffab2debcbd644682fe6d6556383cf``
+   * - ``build/p8/flow/eco/bch_decoder.gds``, date records zeroed
+     - ``688e33f4572fc8de013cfdab47fe3859a60f7d3725006cb5319f9b3e09500bba``
+   * - ``build/p8/flow/views/bch_decoder.v``
+     - ``17685f4e5b735df5c3ba86ca864096b7263800635b5ee4cf76b461fec5475204``
+   * - ``build/p8/flow/views/bch_decoder_slow.spef``, without ``*DATE``
+     - ``c8f61d48c0c981eaf004ba953cbde38f0c35ab46b93c381381d9325b40dcced2``
+   * - ``build/p8/flow/views/bch_decoder_fast.spef``, without ``*DATE``
+     - ``5a3e6c4bd693c90536ce70274e0b11bf2bf2d8fca3798645f5124d0795137bac``
+
+``make p8-release-sums`` gives the last four.
+
+Runs of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+- ``runs/units-p8.rst``: cells by unit at the first synthesis and placement, against the
+  estimates.
+- ``runs/p8-floorplan.rst``: the builds that decided the floorplan, from 221 tracks of global
+  route overflow to none.
+- ``runs/signoff-p8.rst``: the whole sign-off with ``--record`` in the working tree, SIGNOFF
+  PASS with 30 checks, and the own checks on the layout, each failing on its bad input.
+- ``runs/paths-p8.rst``: the worst three paths of each class at the sign-off corners.
+
+Continuous integration (``bash .ci/run``, 18 steps, with the flow through placement and its
+checks now on release 2.0) passed in a fresh clone of ``47b142b`` with an empty ``HOME`` in
+16 minutes.
+
 Release 1.1
 -----------
 

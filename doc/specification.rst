@@ -1287,6 +1287,20 @@ against 2,448 allowed.
 The testbench runs at P = 8 on release 1.1's tests unchanged, so the ``workload`` and
 ``latency`` runs report these figures directly.
 
+Size at P = 8
+~~~~~~~~~~~~~
+
+At the first synthesis the P = 8 netlist had 35,394 cells and 9,008 flops, and it placed at
+42,314 cells (``runs/units-p8.rst``, by unit in a synthesis that keeps the units and in the
+placement). That is 41 % over the requirements' estimates, which add up to 30,100. The Chien
+array is the only unit below its estimate (9,097 placed cells against 11,000). The syndrome
+units (11,844 against 7,600), the solver (9,963 against 6,500), the buffers with correction and
+release (8,715 against 3,500) and the registers with the crossings (2,665 against 1,500) are
+above theirs, mostly because they hold more flops than the estimates allowed for. The planned
+size of the block at P = 8 is therefore about 42,000 placed cells before the clock tree, and
+45,000 after it with the tree and the repairs (44,987 in ``runs/signoff-p8.rst``), within the
+sign-off's limit of 60,000.
+
 Outline and pins
 ~~~~~~~~~~~~~~~~
 

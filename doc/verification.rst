@@ -228,6 +228,56 @@ Zero-delay simulation cannot show a holding register that takes a mix of old and
 when ``hresetn`` falls on a round's start edge (DR-16). The interface states that case, and no
 run covers it.
 
+Release 2.0 at P = 8
+--------------------
+
+Release 2.0 runs release 1.1's testbench unchanged: the locked ``tb/`` files with
+``eco/tests.patch``, in the copy under ``build/p8/src`` that ``make p8-source`` makes. The
+bench reads P from ``bch_pkg`` and holds the throughput and latency to the bounds at that P, so
+no test changed. Every run passes at P = 8, the gate-level runs too, and ``tb/pending`` stays
+absent. The runs' figures, from release 2.0's whole sign-off (``runs/signoff-p8.rst``):
+
+.. list-table:: Bench figures at P = 8 and at P = 4
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.1
+     - Bound at P = 8
+   * - ``parallelism``
+     - 8
+     - 4
+     - exactly 8
+   * - ``sector_cycles``, four channels, every sector in error
+     - 2,078
+     - 4,156
+     - 2,100
+   * - ``latency_cycles``, one sector, full search
+     - 2,339
+     - 4,417
+     - 2,448
+   * - ``single_sector_cycles``, one channel alone
+     - 2,307
+     -
+     - none
+   * - ``clean_latency_cycles``
+     - 10
+     -
+     - none
+
+The unit benches run on the copy as well (``make p8-unit``): the solver, the Chien array at
+P = 8 against 76 locators, the register bank and the five crossing settings all pass.
+
+The mutant check draws again on the P = 8 RTL and caught 28 of 30 and 18 of 20 (93.3 % and
+90.0 % by the design's own bench alone). The four survivors are release 1.1's, in the same
+lines: the correction unit's slot phase and one list entry's root mask without reset (all), and
+the correction read valid of buffer 1 and the correction unit's slot head (control). The
+table under Coverage and mutants gives for each why no port shows it. The two of control are
+caught by the unit checks of the extra bench, which the flattened copy of the mutant check
+cannot reach. None of the four moved with P, so the locked testbench needs no new test for
+release 2.0.
+Coverage is 99.4 % of lines and 99.6 % of branches.
+
 Own checks
 ----------
 
@@ -253,6 +303,15 @@ Own checks
      - ``make event-hold``
      - ``make event-hold-bad`` (a copy of the RTL with the event fields taken from the status
        flops of the release unit, ``tests/cases/event_hold_bad.patch``)
+   * - floorplan targets of release 2.0, with the pin order of release 1.1's abstract
+     - ``make p8-check-floorplan``
+     - ``make p8-check-floorplan-bad`` (release 2.0's layout with two north pins swapped)
+   * - input capacitance of release 2.0's Liberty views against the integration notes' bounds
+     - ``make p8-input-cap``
+     - ``make p8-input-cap-bad`` (release 1.0's views, with their long input wires)
+   * - equivalence of release 2.0's routed netlist with its RTL
+     - ``make p8-equivalence``
+     - ``make p8-equivalence-bad`` (release 1.1's routed netlist, at P = 4)
    * - Verilator lint (``-Wall``) of the RTL, every warning waived with a reason or failing
      - ``make lint``
      - ``make lint-bad`` (a copy of the RTL with one rest chunk of the syndrome unit sliced one

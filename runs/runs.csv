@@ -24,3 +24,16 @@ eco1-layout,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,make eco1-layout on re
 signoff-eco1,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,whole sign-off --record of bch_decoder_eco1; frozen and goals; SIGNOFF PASS
 release-1.1a,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,make signoff in a fresh clone of bc9c586 from an empty build: release 1.0 then ECO 1; both SIGNOFF PASS with record 30/30; own checks pass on both layouts; same layouts byte for byte
 release-1.1b,5b39e073846b,eco,1.212,0.000,0.072,0,0,903838,signoff --release of bch_decoder_eco1 on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS
+units-p8,ff0d38098f9d,place,0.253,0.000,,,,,release 2.0 at the RTL freeze; 36835 cells in a synthesis that keeps the units; 42314 placed
+p8-build1,ff0d38098f9d,grt,0.71,0.000,0.10,127,,,release 2.0; Chien fence 55 %; placement density 0.55; stopped at the route gate
+p8-build2,ff0d38098f9d,grt,0.55,0.000,0.10,34,,,fence 42 %; density 0.45; stopped at the route gate
+p8-build3,ff0d38098f9d,grt,0.53,0.000,0.10,1,,,fence 36 %; density 0.42; stopped at the route gate
+p8-build4,ff0d38098f9d,eco,0.562,0.000,0.081,0,0,,fence 33 %; density 0.42; routed
+p8-build5,ff0d38098f9d,grt,0.26,0.000,0.10,5,,,solver queue select out of the fence (DR-20); stopped at the route gate
+p8-build6,ff0d38098f9d,grt,0.57,0.000,0.10,3,,,fence 30 %; stopped at the route gate
+p8-build7,ff0d38098f9d,grt,0.38,0.000,0.10,7,,,fence 33 %; placer routability target 0.9 (dropped); stopped at the route gate
+p8-build8,ff0d38098f9d,grt,0.26,0.000,0.10,451,,,region adjustment over the array (dropped); stopped at the route gate
+p8-build9,ff0d38098f9d,grt,0.68,0.000,0.10,2,,,fence 33 % before the first placement; chains stitched inside it; stopped at the route gate
+p8-build11,ff0d38098f9d,eco,0.878,0.000,0.079,0,0,,fence 30 % before the first placement; pin buffer inserted where folded; routed
+p8-build12,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,clock roots at their pins; views with release 1.1's model exceptions; hand-off layout of release 2.0
+signoff-p8,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,whole sign-off --record of bch_decoder_p8; SIGNOFF PASS; 44987 placed cells; 25.11 mW busy

@@ -55,3 +55,31 @@ bch_decoder_eco1,setup_slack_ns,1.21174
 bch_decoder_eco1,synth_cells,33338
 bch_decoder_eco1,timed_endpoints,62867
 bch_decoder_eco1,wire_length_um,2.94298e+06
+bch_decoder_p8,bench_alternating_sector_cycles,2334
+bch_decoder_p8,bench_busy_end_ns,386277
+bch_decoder_p8,bench_busy_start_ns,109230
+bch_decoder_p8,bench_clean_latency_cycles,10
+bch_decoder_p8,bench_clean_wait_cycles,525
+bch_decoder_p8,bench_early_stop_latency_cycles,224
+bch_decoder_p8,bench_idle_end_ns,529520
+bch_decoder_p8,bench_idle_start_ns,508520
+bch_decoder_p8,bench_latency_cycles,2339
+bch_decoder_p8,bench_parallelism,8
+bch_decoder_p8,bench_sector_cycles,2078
+bch_decoder_p8,bench_single_sector_cycles,2307
+bch_decoder_p8,bench_workload_sectors,28
+bch_decoder_p8,cell_area_um2,938152
+bch_decoder_p8,core_area_um2,3.15309e+06
+bch_decoder_p8,die_area_um2,3.2139e+06
+bch_decoder_p8,excepted_endpoints,124
+bch_decoder_p8,exceptions,18
+bch_decoder_p8,hold_slack_ns,0.080143
+bch_decoder_p8,latency_cycles_over_search,261
+bch_decoder_p8,max_delays_ns,24.166
+bch_decoder_p8,period_ns,8.333
+bch_decoder_p8,power_mw,25.1107
+bch_decoder_p8,sector_cycles_over_search,0
+bch_decoder_p8,setup_slack_ns,1.07799
+bch_decoder_p8,synth_cells,35394
+bch_decoder_p8,timed_endpoints,63994
+bch_decoder_p8,wire_length_um,3.49342e+06

@@ -4,78 +4,89 @@
 for 2 KB NAND sectors (binary BCH over GF(2^15), x^15 + x + 1, t = 16, 240 parity bits), built as
 a hard macro in IHP SG13G2 at 120 MHz. Four syndrome units take one byte per cycle each, four
 512x64 SRAMs buffer the sectors in ping-pong, one inversionless Berlekamp-Massey solver and one
-Chien search array (P = 4 positions per cycle) find the errors, and the corrected sectors leave
+Chien search array (P = 8 positions per cycle) find the errors, and the corrected sectors leave
 on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register bank on its own
 60 MHz clock holds the enables, the threshold, the counters and the interrupt.
 
-![Routed layout of release 1.1](doc/images/bch_decoder.png)
+![Routed layout of release 2.0](doc/images/bch_decoder.png)
 
-The shipped layout is release 1.1: release 1.0 with ECO 1, which makes the configuration
-crossing a strict four-phase handshake through a reset of either side (`doc/release.rst`). ECO 1
-is a patch in `eco/` and a script on release 1.0's routed layout, with its own sign-off
-configuration `signoff/bch_decoder_eco1.toml`. It passes the whole sign-off (SIGNOFF PASS,
-frozen included, `runs/signoff-eco1.rst`) and the project's own checks, and every target below
-is met. The RTL was frozen at `93763de`, from which `make views` still builds release 1.0's
-layout byte for byte; release 1.1's RTL is that RTL with `eco/rtl.patch` (`36ffeaf`). Release
-1.0 is commit `2546a3b` (`runs/release-1.0.rst`), and release 1.1 is commit `bc9c586`, on which a fresh clone passed
-`make signoff` (release 1.0 and then ECO 1) and the ECO configuration's `--release` run
-(`runs/release-1.1.rst`).
+The newest layout is release 2.0: release 1.1's design at the planned Chien parallelism of 8,
+which releases one corrected sector every 2,078 cycles with all four channels streaming, laid
+out anew in its own outline with a floorplan designed for the wider array (`doc/release.rst`).
+Its RTL is release 1.1's with `p8/rtl.patch` (`CHIEN_PAR` = 8), frozen with its outline at
+`e627a8c`. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-p8.rst`,
+`signoff/bch_decoder_p8.toml`) and the project's own checks, and every target below is met.
+Release 2.0 has not yet been released from a fresh clone (see Closed and open).
+
+Releases 1.0 and 1.1 stay as released and run the Chien array at P = 4. Release 1.0 is commit
+`2546a3b`, built by `make views` from the RTL frozen at `93763de` (`runs/release-1.0.rst`).
+Release 1.1 is commit `bc9c586`: release 1.0 with ECO 1 on its routed layout, which makes the
+configuration crossing a strict four-phase handshake through a reset of either side, from the
+RTL of `93763de` with `eco/rtl.patch` (`36ffeaf`, `runs/release-1.1.rst`).
 
 ## Targets and results
 
-Release 1.1's figures come from the layout that `make eco1-layout` builds from release 1.0's,
-and its whole sign-off with `--record` (`signoff-eco1`, working tree at `fdb6974`). Release
-1.0's come from the layout that `make views` builds from the RTL of `93763de` through the
-timing ECO, and its whole sign-off `signoff-06` (working tree at `8cd22b8`). Runs are recorded
-in `runs/`. Power figures rest on activity without cell delays at the typical corner, so they
-are estimates.
+Release 2.0's figures come from the layout that `make p8-views` builds from the RTL of
+`e627a8c`, its whole sign-off with `--record` (`signoff-p8`, working tree at `611867f`) and
+`make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
+whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
+and `signoff-06` (working tree at `8cd22b8`). Runs are recorded in `runs/`. Power figures rest on
+activity without cell delays at the typical corner, so they are estimates. Release 2.0's
+throughput and latency limits are those of P = 8, release 1.x's those of P = 4.
 
-| Target (specification) | Limit | Release 1.1 | Release 1.0 | Runs (1.1; 1.0) and commits |
-|---|---|---|---|---|
-| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +1.212 ns | +1.212 ns | `signoff-eco1`, `slack`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.072 ns | +0.072 ns | `signoff-eco1`, `slack`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met | `signoff-eco1`, `slack`, `crossings`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met at all three settings, worst 90 % of the bound; no handshake violation | fails (74 to 77 misses, 263 to 279 violations) | `make eco1-crossing` and `eco1-crossing-bad`, `runs/eco1-crossing.rst`, `fdb6974` |
-| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met | met; removal +0.196 ns at fast | `signoff-eco1`, `slack`, `fdb6974`; `signoff-06`, `paths-01`, `8cd22b8`, `d4a1e44` |
-| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,197, 4 x 1,196 and 472 flops shift clean | the same | `signoff-eco1`, `make scan-shift` on the ECO netlist, `fdb6974`; `signoff-06`, `8cd22b8`, `0152e2b` |
-| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | `signoff-eco1`, `sdc`, `slack`, `clocks`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Outline 1.3:1 at 46 % starting utilization; locked die area 3,152,000 to 3,152,700 um2 | 1.3, 46 % | unchanged (frozen): die 2,024.16 x 1,557.36 um = 3,152,346 um2 | 1.3000, 45.9 % | `signoff-eco1`, `frozen`, `goals`, `fdb6974`; `signoff-06`, `make check-floorplan`, `8cd22b8`, `0152e2b` |
-| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | unchanged (frozen pins and order) | as specified | `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | `signoff-eco1`, `routing`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Static IR drop per rail | 2 % | 0.037 % | 0.034 % (VDD), 0.037 % (VSS) | `signoff-eco1`, `ir`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Idle standard-cell power | at most 15 % of busy | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 mW idle, 15.939 mW busy); own check 9.7 % | `make idle-power` on the ECO layout, `signoff-eco1`, `power`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Chien parallelism P | 4 to 16 | 4 | 4 (set by the sizing rule) | `signoff-eco1`, `goals`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
-| Throughput: cycles per corrected sector | 16624 / P + 22 = 4,178 | 4,156 | 4,156 | `signoff-eco1`, `+test=workload`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Latency: last parity byte to first corrected beat | 16624 / P + 370 = 4,526 | 4,417 | 4,417 | `signoff-eco1`, `+test=latency`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 42,870 standard cells | 42,872 | `signoff-eco1`, `placement`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS matches every pin and port | the same | `signoff-eco1`, `drc`, `lvs`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Testbench coverage and mutants | 90 %; 85 % and 70 % | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | 99.4 % lines, 99.6 % branches; 27 of 30, 18 of 20 | `signoff-eco1`, `coverage`, `mutants`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
+| Target (specification) | Limit | Release 2.0 | Release 1.1 | Release 1.0 | Runs (2.0; 1.1; 1.0) and commits |
+|---|---|---|---|---|---|
+| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met | met | `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
+| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
+| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Static IR drop per rail | 2 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Idle standard-cell power | at most 15 % of busy | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
+| Chien parallelism P | 8 (2.0); 4 to 16 (1.x) | 8 | 4 | 4 (set by the sizing rule) | `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
+| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.0), 4,178 (1.x) | 2,078 | 4,156 | 4,156 | `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.0), 4,526 (1.x) | 2,339 | 4,417 | 4,417 | `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
+| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 44,987 standard cells | 42,870 | 42,872 | `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | the same | the same | `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Testbench coverage and mutants | 90 %; 85 % and 70 % | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | - | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
 
-The sign-off timed the layout flat, since the block is one level. The hand-off views (the
+The sign-off timed each layout flat, since the block is one level. The hand-off views (the
 abstract LEF, the slow and fast Liberty models and the SDC of each mode) are committed in
-`views/1.1` for release 1.1 and in `views/` for release 1.0, and each configuration's sign-off
-proves its own equal to the rebuilt ones.
+`views/2.0` for release 2.0, `views/1.1` for release 1.1 and `views/` for release 1.0, and each
+configuration's sign-off proves its own equal to the rebuilt ones.
 
 ## Closed and open
 
-Closed with release 1.1: the configuration crossing is a strict four-phase handshake through a
-reset of either side, with one bound for the enables and a stated `hclk` range from one eighth
-to eight times `clk`. The change was reviewed by reading before it was made (DR-16 to DR-19),
-its tests fail on release 1.0 and pass on release 1.1, and it was made as an ECO on release
-1.0's routed layout with its own frozen sign-off. Closed with release 1.0: the locked outline
-goal, a scripted timing ECO on the routed database (`make eco`, `runs/eco-01.rst`), the SV-276
-and MAP-008 warnings of synthesis, lint with written waivers, the worst paths by class with the
-layout pictures (`runs/paths-01.rst`), views without the reset arcs into `clk` and their check
-against the layout (`make model-check`), the idle power from the sign-off's own power check,
-and the synchronizer MTBF (`runs/mtbf-01.rst`). `signoff/pending` and `tb/pending` are empty
-and absent.
+Closed with release 2.0: the planned Chien parallelism of 8 and its throughput (2,078 cycles
+per sector against 2,100) and latency (2,339 against 2,448), in a layout of its own that
+passes its whole sign-off and the own checks. The three floorplan findings that release 1.0
+left open are closed: the Chien array places as one block at the centre, every clock gate sits
+with its registers, so the wake terms from the channel pins no longer cross to the west edge,
+and every input has a buffer at its pin, so the Liberty views hold no long input wire and
+their input capacitance is bounded. The plan was reviewed by reading before the change landed
+(DR-20 to DR-25). Continuous integration now runs the flow through placement and its checks on
+release 2.0, and `make signoff` builds and signs off all three releases. Closed with release
+1.1: the configuration crossing is a strict four-phase handshake through a reset of either side
+(DR-16 to DR-19). Closed with release 1.0: the locked outline goal, a scripted timing ECO on the
+routed database, lint with written waivers, the worst paths by class, the model check of the
+views and the synchronizer MTBF. `signoff/pending` and `tb/pending` are empty and absent.
 
 Open, each with its reason in the document named:
 
-- Four mutants survive in release 1.1 (two of all, two of control), and five in release 1.0.
-  No port shows what they change, and the sign-off's mutant check runs a flattened copy, which
-  the bound unit checks that catch the two of control cannot see (`doc/verification.rst`).
+- Release 2.0 has not been released from a fresh clone: `make signoff` and `signoff run
+  signoff/bch_decoder_p8.toml --release` have not yet run in a clone with an empty build
+  (`doc/release.rst`).
+- Four mutants survive in releases 1.1 and 2.0 (two of all, two of control), and five in
+  release 1.0. No port shows what they change, and the sign-off's mutant check runs a flattened
+  copy, which the bound unit checks that catch the two of control cannot see
+  (`doc/verification.rst`).
 - After a fabric reset that falls on a round's start edge, one round can carry a mix of old and
   reset enable bits to the core. Each bit is right, the interface says so, and no simulation
   without wire delays can show it (DR-16).
@@ -85,10 +96,12 @@ Open, each with its reason in the document named:
   is the block's own share with ideal TopMetal1 feeds, and power figures leave out glitches
   (`doc/integration.rst`).
 - The macro has no memory BIST, and scan does not reach the SRAM arrays.
-- The block places about 43,000 cells against the specification's estimate of 30,000, even at
-  the smallest Chien parallelism (`runs/sizing-p.rst`), and P = 4 halves the throughput of the
-  planned P = 8. The limits are written in terms of P and are met.
-- The floorplan changes that the worst paths suggest are not made (specification, Floorplan).
+- The block places about 45,000 cells at P = 8 against the requirements' estimate of 30,000
+  (`runs/units-p8.rst`); the specification now plans that size.
+- Release 2.0's idle power has less margin than release 1.x's (12.85 % against 9.74 %), because
+  the free clock tree now runs out to the gates at their registers.
+- The release unit's output registers are still not bound next to the south gap, a floorplan
+  change that release 1.0's worst paths suggested (specification, Floorplan).
 
 ## Using the repository
 
@@ -103,11 +116,18 @@ Open, each with its reason in the document named:
 | `make eco1-source`, `make eco1-bench`, `make eco1-crossing` | ECO 1's patched copy of the sources, its lock, design and bench checks, and its crossing tests (`eco1-crossing-bad` runs them on release 1.0) |
 | `make eco1-layout`, `make eco1-views`, `make eco1-release-views` | ECO 1 on release 1.0's routed layout, release 1.1's views, and their copy into `views/1.1` |
 | `make eco1-signoff` | ECO 1's whole sign-off and the own checks on its layout |
-| `make signoff` | every stage to GDS, the whole sign-off and the own checks of release 1.0, then ECO 1 and its own |
+| `make p8-source`, `make p8-bench`, `make p8-unit` | release 2.0's sources (release 1.1's patched copy at P = 8), its lock, design and bench checks, and its unit benches |
+| `make p8-place`, `make p8-early`, `make p8-check-floorplan`, `make p8-placed-equivalence` | release 2.0's synthesis and placement, and the checks that continuous integration runs on it |
+| `make p8-views`, `make p8-release-views`, `make p8-release-sums` | release 2.0's layout to GDS and its views, their copy into `views/2.0`, and the sums of the GDS, netlist and SPEF |
+| `make p8-unit-cells`, `make p8-placed-units`, `make p8-input-cap` | cells by unit at P = 8, and the input capacitance of release 2.0's views |
+| `make p8-signoff` | release 2.0's whole sign-off and the own checks on its layout |
+| `make signoff` | every release to GDS, then the whole sign-off and the own checks of each: releases 1.0 and 1.1 beside release 2.0 |
 
 `make help` lists every target. The sign-off is the installed `signoff` command, configured in
-`signoff/bch_decoder.toml` for release 1.0 and `signoff/bch_decoder_eco1.toml` for release 1.1,
-which both include the specification's limits in `signoff/bch_decoder.limits.toml`. The build needs the installed EDA tools, the IHP SG13G2 PDK
+`signoff/bch_decoder.toml` for release 1.0, `signoff/bch_decoder_eco1.toml` for release 1.1,
+which both include the specification's limits in `signoff/bch_decoder.limits.toml`, and
+`signoff/bch_decoder_p8.toml` for release 2.0, which includes the limits at P = 8 in
+`signoff/bch_decoder_p8.limits.toml`. The build needs the installed EDA tools, the IHP SG13G2 PDK
 in `$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. Which tool runs each step, and their
 versions, is in `tools/README.rst`. Build products go to `build/`.
 
@@ -118,5 +138,5 @@ versions, is in `tools/README.rst`. Build products go to `build/`.
 - `doc/design_review.rst`: the review of the plan and where each finding is covered
 - `doc/integration.rst`: notes for the chip team
 - `doc/verification.rst`: the reference model, the testbench runs, coverage, mutants, lint and the own checks
-- `doc/release.rst`: releases 1.1 and 1.0, their views, checksums, runs and open items
+- `doc/release.rst`: releases 2.0, 1.1 and 1.0, their views, checksums, runs and open items
 - `runs/`: the table of runs and a record of each run that decided something
