@@ -111,8 +111,9 @@ signoff-releases-1:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder_eco1
 
+# The own checks share folders among themselves, so they run one at a time
 signoff-release-2:
-	$(MAKE) --no-print-directory p8-signoff
+	$(MAKE) --no-print-directory -j 1 p8-signoff
 
 # The README's picture, made from the routed layout's image
 readme-image: $(ECO_STAMP)
