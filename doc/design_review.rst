@@ -314,7 +314,7 @@ layout decides. Its findings concern the floorplan scripts and the documents.
      - The plan sized the fence for 55 % and kept the placement density of 0.55, while the
        scripts under review used 42 % and 0.45.
      - minor
-     - The plan now gives the densities that the scripts use (33 % and 0.42) and the global
+     - The plan now gives the densities that the scripts use (30 % and 0.42) and the global
        routes that led to them.
      - The route gate of the P = 8 layout, which stops on any overflow.
    * - DR-23

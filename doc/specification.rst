@@ -1331,11 +1331,13 @@ follow from the P = 8 data flow and from the findings that release 1.0's floorpl
    release 1.0 the array placed as two clusters, and its east half was the hottest spot of
    the congestion map.
 
-   The fence is sized for 33 % density and the placement density is 0.42, against 0.55 in
+   The fence is sized for 30 % density and the placement density is 0.42, against 0.55 in
    release 1.x. The hub of the array, where each of the 255 coefficient bits fans out to the
    eight columns, needs the room. With a fence at 55 % and the placement density at 0.55,
-   global routing overflowed there by 221 tracks, at 42 % and 0.45 by 56, at 36 % and 0.42 by
-   1, and at 33 % and 0.42 it ended clean (``runs/p8-floorplan.rst``).
+   global routing overflowed there by 221 tracks, at 42 % and 0.45 by 56, and at 36 % and
+   0.42 by 1. The fence is also made before the first placement, by which the scan chains are
+   stitched, so that the array's flops are chained in the order of their places inside it.
+   Without that, 2 to 5 tracks were left over the hub at 30 to 33 % (``runs/p8-floorplan.rst``).
 2. Every clock gate sits with its registers, at the centre of its loads. In release 1.0 the
    gates formed a cluster at the ``clk`` port, so that little of the tree ran ungated, and the
    worst setup paths ran 1.5 to 1.8 mm from the channel pins to the gates of the syndrome
