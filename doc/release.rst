@@ -4,7 +4,10 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 of ``bch_decoder`` runs the Chien search at the planned parallelism of 8, so the
+Release 2.0 of ``bch_decoder`` is commit ``99a22b5``. A fresh clone of it with an empty build
+folder passed ``make signoff``, which signs off releases 1.0, 1.1 and 2.0, and ``signoff run
+signoff/bch_decoder_p8.toml --release`` (``runs/release-2.0.rst``). It runs the Chien search at
+the planned parallelism of 8, so the
 block releases one corrected sector every 2,078 cycles with all four channels streaming,
 against 4,156 in release 1.x. Its RTL is release 1.1's with ``CHIEN_PAR`` = 8 and nothing else
 (``p8/rtl.patch`` on release 1.1's patched copy), frozen with the outline at ``e627a8c``. It
@@ -77,10 +80,14 @@ Runs of release 2.0
 - ``runs/signoff-p8.rst``: the whole sign-off with ``--record`` in the working tree, SIGNOFF
   PASS with 30 checks, and the own checks on the layout, each failing on its bad input.
 - ``runs/paths-p8.rst``: the worst three paths of each class at the sign-off corners.
+- ``runs/release-2.0.rst``: ``make signoff`` in a fresh clone with an empty build folder, all
+  three releases, and ``signoff run signoff/bch_decoder_p8.toml --release`` after it. All
+  passed (SIGNOFF PASS, 31 checks with the record for releases 1.0 and 2.0 and 32 for release
+  1.1, and 31 at the release bars), and the clone built the same layouts byte for byte.
 
 Continuous integration (``bash .ci/run``, 18 steps, with the flow through placement and its
-checks now on release 2.0) passed in a fresh clone of ``47b142b`` with an empty ``HOME`` in
-16 minutes.
+checks now on release 2.0) passed in fresh clones of ``47b142b`` and ``99a22b5`` with an empty
+``HOME``, in 16 minutes each.
 
 Release 1.1
 -----------

@@ -37,3 +37,5 @@ p8-build9,ff0d38098f9d,grt,0.68,0.000,0.10,2,,,fence 33 % before the first place
 p8-build11,ff0d38098f9d,eco,0.878,0.000,0.079,0,0,,fence 30 % before the first placement; pin buffer inserted where folded; routed
 p8-build12,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,clock roots at their pins; views with release 1.1's model exceptions; hand-off layout of release 2.0
 signoff-p8,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,whole sign-off --record of bch_decoder_p8; SIGNOFF PASS; 44987 placed cells; 25.11 mW busy
+release-2.0a,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,make signoff in a fresh clone of 99a22b5 from an empty build: releases 1.0 and 1.1 beside 2.0; all three SIGNOFF PASS with record 30/30; own checks pass on all three layouts; same layouts byte for byte
+release-2.0b,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,signoff --release of bch_decoder_p8 on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS

@@ -16,7 +16,8 @@ out anew in its own outline with a floorplan designed for the wider array (`doc/
 Its RTL is release 1.1's with `p8/rtl.patch` (`CHIEN_PAR` = 8), frozen with its outline at
 `e627a8c`. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-p8.rst`,
 `signoff/bch_decoder_p8.toml`) and the project's own checks, and every target below is met.
-Release 2.0 has not yet been released from a fresh clone (see Closed and open).
+Release 2.0 is commit `99a22b5`, on which a fresh clone passed `make signoff` (all three
+releases) and release 2.0's `--release` run (`runs/release-2.0.rst`).
 
 Releases 1.0 and 1.1 stay as released and run the Chien array at P = 4. Release 1.0 is commit
 `2546a3b`, built by `make views` from the RTL frozen at `93763de` (`runs/release-1.0.rst`).
@@ -72,7 +73,8 @@ with its registers, so the wake terms from the channel pins no longer cross to t
 and every input has a buffer at its pin, so the Liberty views hold no long input wire and
 their input capacitance is bounded. The plan was reviewed by reading before the change landed
 (DR-20 to DR-25). Continuous integration now runs the flow through placement and its checks on
-release 2.0, and `make signoff` builds and signs off all three releases. Closed with release
+release 2.0, and `make signoff` builds and signs off all three releases (138 minutes in a
+fresh clone, releases 1.x beside release 2.0). Closed with release
 1.1: the configuration crossing is a strict four-phase handshake through a reset of either side
 (DR-16 to DR-19). Closed with release 1.0: the locked outline goal, a scripted timing ECO on the
 routed database, lint with written waivers, the worst paths by class, the model check of the
@@ -80,9 +82,6 @@ views and the synchronizer MTBF. `signoff/pending` and `tb/pending` are empty an
 
 Open, each with its reason in the document named:
 
-- Release 2.0 has not been released from a fresh clone: `make signoff` and `signoff run
-  signoff/bch_decoder_p8.toml --release` have not yet run in a clone with an empty build
-  (`doc/release.rst`).
 - Four mutants survive in releases 1.1 and 2.0 (two of all, two of control), and five in
   release 1.0. No port shows what they change, and the sign-off's mutant check runs a flattened
   copy, which the bound unit checks that catch the two of control cannot see
