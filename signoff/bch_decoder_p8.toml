@@ -178,9 +178,3 @@ built = "build/p8/flow/views/bch_decoder_capture.sdc"
 power_from = "busy_start_ns"
 power_to = "busy_end_ns"
 
-# Outline fixed at release 2.0's RTL freeze: 1.3:1 at 46 % starting utilization,
-# die 2,043.84 x 1,572.48 um
-[[goal]]
-figure = "die_area_um2"
-min = 3213600
-max = 3214300
