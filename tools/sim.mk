@@ -22,12 +22,15 @@ xcheck:
 	$(call xcheck_show,$(XCHECK_BUILD)/rtl)
 
 # A copy whose irq flop has lost its reset must fail on irq
+# The copy is of the sources under check, so each release's RTL gets its own bad input.
+XCHECK_BAD_FILES = $(addprefix $(XCHECK_BUILD)/bad/rtl/,$(notdir $(DESIGN_FILES)))
+
 xcheck-bad:
 	rm -rf $(XCHECK_BUILD)/bad && mkdir -p $(XCHECK_BUILD)/bad/rtl
 	cp $(DESIGN_FILES) $(XCHECK_BUILD)/bad/rtl/
-	test "$$(grep -c "^ *irq <= 1'b0;$$" rtl/bch_regs.sv)" = 1
+	test "$$(grep -c "^ *irq <= 1'b0;$$" $(XCHECK_BUILD)/bad/rtl/bch_regs.sv)" = 1
 	sed -i "/^ *irq <= 1'b0;$$/d" $(XCHECK_BUILD)/bad/rtl/bch_regs.sv
-	$(call xcheck_files,$(XCHECK_BUILD)/bad,$(addprefix $(XCHECK_BUILD)/bad/,$(DESIGN_FILES)))
+	$(call xcheck_files,$(XCHECK_BUILD)/bad,$(XCHECK_BAD_FILES))
 	! $(call xcheck_sim,$(XCHECK_BUILD)/bad)
 	$(call xcheck_show,$(XCHECK_BUILD)/bad)
 	grep -q 'XCHECK irq is' $(XCHECK_BUILD)/bad/xcheck.log
