@@ -9,12 +9,15 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/paths.mk
+include scripts/measures.mk
 include scripts/mtbf.mk
 include eco/eco.mk
 include p8/p8.mk
+include spares/spares.mk
 include tools/units.mk
 include tools/eco1_equivalence.mk
 include tools/p8_equivalence.mk
+include tools/spares_equivalence.mk
 
 CONFIG := signoff/bch_decoder.toml
 SIGNOFF_JOBS ?= 8
@@ -96,24 +99,28 @@ test: model-test lint lint-bad p8-lint bench eco1-bench p8-bench unit p8-unit p8
 OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floorplan-bad \
   scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad
-# Every release to GDS first: release 1.0, ECO 1 (release 1.1) on its layout, and release 2.0.
-# The sign-off of releases 1.0 and 1.1 then runs beside that of release 2.0 and its own checks,
-# 7 jobs each, and the own checks of releases 1.0 and 1.1 come last, since several checks share
-# folders. The layouts keep their pinned thread counts (8 for release 1.0, 7 for release 2.0).
-.PHONY: signoff-releases-1 signoff-release-2
+# Every release to GDS first: release 1.0, ECO 1 (release 1.1) on its layout, release 2.0 and
+# release 2.1, at their pinned thread counts (8 for release 1.0, 7 for the others). The four
+# sign-offs then run side by side, 4 jobs each, each followed by the own checks of its release,
+# which keep their outputs in folders of their own.
+.PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1
 signoff:
-	$(MAKE) --no-print-directory views eco1-views p8-views
-	$(MAKE) --no-print-directory -j 2 signoff-releases-1 signoff-release-2 SIGNOFF_JOBS=7
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
-	$(MAKE) --no-print-directory eco1-own-checks
+	$(MAKE) --no-print-directory views eco1-views p8-views spares-views
+	$(MAKE) --no-print-directory -j 4 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 \
+	  signoff-release-2.1 SIGNOFF_JOBS=4
 
-signoff-releases-1:
+signoff-release-1.0:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder_eco1
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-# The own checks share folders among themselves, so they run one at a time
-signoff-release-2:
-	$(MAKE) --no-print-directory -j 1 p8-signoff
+signoff-release-1.1:
+	$(MAKE) --no-print-directory eco1-signoff
+
+signoff-release-2.0:
+	$(MAKE) --no-print-directory p8-signoff
+
+signoff-release-2.1:
+	$(MAKE) --no-print-directory spares-signoff
 
 # The README's picture, made from the routed layout's image
 readme-image: $(ECO_STAMP)

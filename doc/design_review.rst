@@ -335,3 +335,99 @@ layout decides. Its findings concern the floorplan scripts and the documents.
      - minor
      - Corrected in the plan.
      - ``+test=workload`` (``sector_cycles`` 2,078).
+
+Release 2.1, release 2.0 laid out again with spare cells, decap and the clock gates at one hub,
+had the same kind of review by reading: the requirements, the specification's plan of release
+2.1 and the change (the layout scripts of ``flow/spares``, their make file and the sign-off
+configuration), before any layout of it was judged. It worked a metal-only fix that needs a
+flop at the far side of the Chien array, a spare whose tie serves six other pins, scan after a
+spare flop is used, all channels idle and then one waking, decap beside the SRAM rows and the
+grid, and the utilization with spares and decap in. It recomputed the spare grid (64 groups,
+28 tied inputs on four ties of seven, 1,152 cells, 17,302 um2), the 139 registers at each
+SRAM's pins, the output rows (15 to 53 um from their pins), the fences against the table, the
+hub slots and the bus lengths, and found those right except as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The clock gates were moved to the hub only before the tree, after placement, so their
+       enable logic had been placed where the gates first sat. Channel 0's wake logic near
+       (480, 1262) would run about 810 um from the pin and 710 um on to the hub, 1.5 mm. A
+       wake term from a port also has about 3 ns, not 6, after the 3.8 ns port budget and the
+       gate's early clock.
+     - medium
+     - The gates are held at their hub slots from the first global placement on
+       (``hub.tcl``), and the plan gives the port-sourced budget.
+     - Wake lengths measured on the placed and routed layouts (``make spares-measures``).
+   * - DR-27
+     - The solver fence holds 47 % and the syndrome 0 and 1 fences 44 % of cell area, above
+       the placement density of 0.42, so those regions cannot spread to it.
+     - minor
+     - Kept, because their global placement converged and global routing shows no overflow in
+       them. The plan gives each fence's density.
+     - Fence densities in the placement log, and the global route overflow map of each build
+       (``runs/spares-floorplan.rst``).
+   * - DR-28
+     - The west pins (y 696 to 877 um) lie beside the syndrome 2 fence, so the register bank
+       cannot sit next to the AHB-Lite pins, as the plan said.
+     - minor
+     - Plan corrected: the bank sits below the fence, 200 to 300 um from the pins, which the
+       AHB-Lite budgets allow.
+     - Placed unit picture and the sign-off's port budgets.
+   * - DR-29
+     - A used spare flop could stay off the scan chains, so the block would no longer be full
+       scan. The nearest ``u_unit_gate`` could be the register bank's ``hclk`` gate, whose
+       spare flops could not join a ``clk`` chain without a lockup latch.
+     - medium
+     - Only ``clk`` unit gates clock spare flops, and the plan requires a change that uses one
+       to stitch it into a ``clk`` chain in the same metal-only change.
+     - The spare flops' clocks in the routed netlist; the scan shift check after any change.
+   * - DR-30
+     - A used flop's reset could be taken from the fabric reset near the register bank, and
+       moving its clock to another gate assumed a leaf with a free slot, while the tree builder
+       fills leaves to 8.
+     - medium
+     - The plan names the core reset, and says that another gate's leaf may be 100 um or more
+       away and the change must be timed for it. No slot is reserved.
+     - The metal-only trial on the routed database, and the sign-off's fanout check.
+   * - DR-31
+     - The spare gates and ties are set don't-touch, and the router refuses to rewire such
+       pins. Tapping a net that already has 8 loads breaks the fanout limit.
+     - minor
+     - The plan lists the steps (clear the flags, cut, connect, set them again) and the load
+       rule.
+     - The metal-only trial on the routed database.
+   * - DR-32
+     - 200 pF cannot supply "most of a cycle's charge": the cells draw 178 pC a cycle, and
+       200 pF gives 12 pC at a 5 % droop.
+     - minor
+     - The plan calls the decap a supplement, sized by the room left, and states that no
+       figure bounds the dynamic drop.
+     - None: no limit covers dynamic drop.
+   * - DR-33
+     - The decap and spare scripts only printed their counts, so an insertion that made
+       nothing would pass.
+     - minor
+     - ``route_start.tcl`` stops below 95 % of the target capacitance and
+       ``spare_cells.tcl`` unless it makes 64 groups of 18 cells.
+     - Each stop seen once with a target out of reach (``runs/spares-floorplan.rst``).
+   * - DR-34
+     - The release unit reads the read registers directly, so the bus from the north SRAM
+       rows to the release unit, about 1.85 mm, was missing from the bus table, and its
+       correction-to-release row matched no port of the correction unit.
+     - minor
+     - Bus table corrected.
+     - Measured bus lengths (``make spares-measures``).
+   * - DR-35
+     - The fence table gave die coordinates as core coordinates, a channel of 15 um as 20, and
+       a reach of 200 um where the south gap's corners are 240 um from a group.
+     - minor
+     - Plan corrected.
+     - Spare summary of ``make spares-measures``.

@@ -1353,3 +1353,273 @@ follow from the P = 8 data flow and from the findings that release 1.0's floorpl
    inverter of each clock tree is moved next to its pin in the same way once the tree is
    built. The integration notes give the resulting bounds on the input pin capacitance, and
    ``make p8-input-cap`` holds both Liberty views to them.
+
+
+Release 2.1: release 2.0 laid out for tape-out
+----------------------------------------------
+
+Release 2.1 is release 2.0's RTL (frozen at ``e627a8c``) laid out again in release 2.0's outline,
+with its pins on the same edges in the same order, so that its abstract drops in where release
+2.0's was. It adds spare cells for metal-only changes and decap, places each unit along its
+channel's data flow with the SRAM and output registers at their pins, and puts the clock gates
+where the free part of the clock tree stays short. Every limit of release 2.0 holds, the
+outline included. Releases 1.0, 1.1 and 2.0 stay as released.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change rewires cells that are already on the die. We plan for a fix of a few
+gates and up to two flops anywhere in the core logic, so the spares come in identical groups
+spread over the whole standard-cell area, each with the functions that such a fix is made of
+and with cells of the design's own types.
+
+.. list-table:: One group of spare cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1.44
+     - inversion, a second stage
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1.92
+     - gating, any function in two levels
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - 3.84
+     - a parity or field term (XNOR is the netlist's most common gate after the flop)
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 2.88
+     - a select of two terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - a select, or a hold path for a spare flop
+   * - ``sg13g2_buf_2``
+     - 1
+     - 2.40
+     - a repeater on a rerouted net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80
+     - the design's scan flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - 1.92
+     - the group's own ties
+
+A group has 13 spares and 5 tie cells, 71.52 um of row or 270 um2. The groups sit on the points
+of a 200 um grid over the core, less the points that fall on an SRAM or its halo: 64 groups,
+1,152 cells and 17,300 um2, which is 0.55 % of the core. Inside the grid a point of the
+standard-cell area is at most 100 um from a group in each direction, so a fix there finds a
+whole group within 200 um of Manhattan distance, and its neighbouring groups within 400 um.
+The grid leaves the east edge 125 um from the last column, and the corners of the south gap
+are the farthest points, 240 um from a group.
+
+The cells are made after global placement and placed by the legalizer. Every spare input is
+tied low and the outputs are left open, with no net. A tie cell serves at most seven inputs of
+its own group, within the kit's fanout limit of 8, so a tie net never crosses to another group.
+The gates and the tie cells are set don't-touch, so that repair neither sizes them nor buffers
+their ties.
+
+The two flops of a group are scan flops with their data, scan data and scan enable tied low
+and their reset tied high. Each is clocked from the start, by the ``clk`` unit gate of the
+gated registers nearest to its group (for example the Chien array's unit gate inside the
+array), so the tree builder has already built it into a leaf. It then costs nothing while that
+unit is idle, and a change that uses it adds no tree cell. Only ``clk`` gates serve, so every
+spare flop is in the domain of the core chains. The flops stay off the scan chains until used,
+so the chains keep release 2.0's lengths.
+
+A change that uses spares clears the don't-touch flag of each used cell and of its tie net,
+cuts each used input from the tie net and joins it to the new signal, connects the output, and
+sets the flags again, in metal only. The other pins on that tie keep it, and a net that takes a
+spare input must have fewer than 8 loads before it, or it first gets the group's buffer. A used
+flop keeps its clock when the new register belongs to the same unit. If it needs another gate's
+clock, its clock pin is moved to a leaf net of that gate which has fewer than 8 sinks. The tree
+builder fills leaves to 8 where it can, so such a leaf may be 100 um or more away, and the
+change then has to be timed for the extra skew. If the new register needs a reset, its reset
+pin is moved from the tie to the core reset net (``rst_n`` through its synchronizer), never to
+the fabric reset. A used flop must also join a scan chain of ``clk`` in the same change, or the
+block would no longer be full scan: the chain is opened between two neighbouring flops
+(previous flop's Q to its scan data, its Q to the next flop's scan data, its scan enable to
+``scan_en``). That is metal only as well. It lengthens one chain by one, and the scan shift
+check must then read the new order.
+
+The outline stays release 2.0's. Its starting utilization of 46 % was fixed at the RTL freeze
+from the synthesized netlist, without spares or decap, and both go into the free area that the
+placement density leaves (the core is 3,153,093 um2, with 605,175 um2 of SRAMs).
+
+Decap
+~~~~~
+
+The decap cells are ``sg13g2_decap_8`` and ``sg13g2_decap_4``. Their capacitance is not in the
+kit's Liberty files, so we estimate it from their drawn thin-oxide area (2.84 and 1.42 um2) at
+about 13 fF/um2: 37 fF and 18 fF, which are estimates. At 25.7 mW busy (release 2.0's own
+check) the cells draw about 178 pC each cycle (P / Vf at 1.2 V and 120 MHz). No figure of the
+specification bounds the dynamic drop, and the decap does not pretend to carry a cycle's
+charge: holding a 5 % droop over a whole cycle would take about 3.5 nF, a fifth of the core.
+We insert 200 pF, about 5,400 ``decap_8`` or 69,000 um2 (2.2 % of the core), as a supplement to
+the capacitance of the idle cells and the grid, where the static drop is largest, and within
+the room that the placement leaves. The flow stops if it inserts less than 95 % of that.
+
+The cells are inserted after global routing and ahead of detailed routing, in free sites,
+where the static drop of ``VDD`` is largest (``insert_decap`` guided by ``analyze_power_grid``),
+and joined to the rails. They keep out of the SRAM halos, which are placement blockages. The
+SRAMs' own supplies are not decoupled by them. Release 1.0's flow leaves decap out of its fill,
+because placed after detailed routing the cells break rule M1.b. Placed before it, the router
+sees them like any other cell. If a DRC rule still fails, the decap is left out and the run and rule are given
+here.
+
+Placement along the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data of each channel enters at the north pins, is written into its SRAM by its buffer while
+its syndrome unit checks it, and its syndromes go to the solver, the solver's locators to the
+Chien array, the array's results to the correction unit, which fixes the words in the SRAMs, and
+the release unit reads them out to the south pins. Release 2.1 fences the syndrome units, the
+Chien array and the correction unit into that order for global placement. Each fence holds a
+unit's registers and every gate whose loads all lie in the unit and which reads no register
+outside it. Logic shared between units stays free, in the channels between the fences. The
+fences are removed before repair and legalization.
+
+::
+
+                        north: ch0..ch3 pins, solver in the gap
+    +---------------------------------------------------------------------+
+    | [ SRAM ch0 ] buffer 0 read rows    solver   buffer 1 read rows [ SRAM ] |
+    | syndrome 0 |                    solver                 | syndrome 1   |
+    | syndrome 2 |  clock gate hub, then the Chien array     | syndrome 3   |
+    | registers  |                  Chien array              | buffer 3     |
+    |            |                  correction               |  logic       |
+    | [ SRAM ch2 ] buffer 2 read rows    release  buffer 3 read rows [ SRAM ] |
+    +---------------------------------------------------------------------+
+                        south: rel_* and sts_* pins, release in the gap
+
+.. list-table:: Fences for global placement (die coordinates in um)
+   :header-rows: 1
+
+   * - Unit
+     - Box
+     - Density of its cells
+   * - syndrome 0 and 1
+     - x 9.6 to 479.9 and 1,563.9 to 2,034.2, y 960 to 1,261.6
+     - 44 %
+   * - syndrome 2 and 3
+     - x 9.6 to 459.9 and 1,583.9 to 2,034.2, y 600 to 940
+     - 40 %
+   * - Chien array
+     - x 481.9 to 1,561.9, y 355 to 900
+     - 27 %
+   * - correction
+     - x 621.9 to 1,421.9, y 254 to 345
+     - 47 %
+
+The solver is not fenced. All four syndrome units and the array pull it into the middle of the
+north half, under the channel pins and into the north gap, above the clock gate hub. With fences
+of their own, the solver and a correction unit spread over the whole width of the south band
+left global routing a few tracks over its reserve at their edges, and the array at 28 to 31 %
+left it over the reserve at its centre (``runs/spares-floorplan.rst``). The array's fence is
+therefore sized for 27 %, in a band of 545 um between the correction unit and the hub, and the
+side fences of syndrome units 2 and 3 leave it 22 um channels.
+
+The register bank and crossings, the release unit and the buffers' other logic are not fenced.
+The west pins (y 696 to 877 um) lie beside the syndrome 2 fence, so the register bank places
+below it in the south-west, 200 to 300 um from the AHB-Lite pins, which their 7.5 ns input and
+6.7 ns output budgets allow. The release unit places in the south gap and the buffers' logic at
+their SRAMs.
+
+Registers at their pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register that an SRAM output reads, through buffers at most (the 64 read data registers
+of each buffer), is placed beside its pin just beyond the halo, in four rows, before global
+placement and held there through it. After it they are legalized with the rest. A read then has
+the SRAM's clock-to-output time and a few tens of microns of wire, which gave +1.70 ns at the
+slow corner in release 1.0, and the read register sends its word on to the correction and
+release units in the next cycle. The write side (data, address and enables) is left to the
+placer, because holding it in the same rows filled them to three quarters and left global
+routing over its reserve along the south SRAMs. The 76 registers that drive the ``rel_*`` and
+``sts_*`` outputs are placed the same way in ten rows along the south pins, so each output
+leaves its register within about 50 um of its pin, on the edge with the tightest output budget.
+
+Timing-driven global placement strings chains of buffers along the reset network to registers
+held at the die's edges (78 in a row from the reset bypass to the release outputs in one trial,
+8 ns of recovery path). Those buffers are removed after global placement, and repair builds the
+network's buffer tree again.
+
+The main buses then have these lengths, from the centre of one end to the centre of the other,
+with the solver taken at (1,022, 1,150) um. They are planned figures; ``runs/`` gives the
+measured ones.
+
+.. list-table:: Main buses (planned, um)
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Channels 0 and 1
+     - Channels 2 and 3
+   * - channel pins to syndrome unit
+     - 8 data, 3 control
+     - 1,240
+     - 1,590
+   * - syndrome unit to its SRAM's pins
+     - 64 data, 9 address, 1 valid
+     - 420
+     - 740
+   * - syndrome unit to solver
+     - 60
+     - 820
+     - 1,170
+   * - solver to Chien array
+     - 255 (locator) and control
+     - 520
+     - 520
+   * - read registers to correction
+     - 64
+     - 1,650
+     - 670
+   * - read registers to release
+     - 64
+     - 1,830
+     - 750
+   * - release to south pins
+     - 87
+     - under 50
+     - under 50
+
+The longest buses are the 8-bit streams from the pins to the syndrome units of channels 2 and
+3, which have a cycle less the 3.8 ns port budget, and the read words of the north SRAMs, which
+have a whole cycle from register to register.
+
+Clock gates and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 95 gates of ``clk`` sit at one hub between the Chien array and the solver, at the core's x
+centre and y = 915 um, in 24 columns of slots 15.36 um apart and four rows. The columns are
+filled from the west, with each buffer's gates on the side of its SRAM, because their enables
+come from the SRAM's corner, and the other gates in the middle. The three gates of ``hclk`` sit
+at the centre of their loads beside the register bank. The free part of the clock
+tree is then one trunk from the ``clk`` pin on the west edge to the hub, about 1.2 mm, and the
+hub's fan-out to 95 gates in leaves of at most 8. Every gated branch runs from the hub to its
+registers and is stopped while its unit is idle.
+
+Each gate's enable, its unit's busy flop and its wake term, must reach the hub. The gates are
+held at their slots from the first global placement on, so the enable logic places on the way
+from its sources to the hub. The hub is 680 um from the channel pins, within about 600 um of the
+solver and the Chien array, within about 900 um of the correction and release units, and about
+1.1 mm from the register bank, whose channel enables wake the syndrome units, so no wake term
+needs more than about 1.2 mm. A gate near the root is
+clocked about 1 ns ahead of its registers. A wake term that starts at a channel port has
+8.33 ns less the 3.8 ns port budget, the uncertainty, that 1 ns and the gate's setup, about
+3 ns, against about 1 ns for 1.2 mm of buffered wire at the slow corner. One that starts at a
+register has about 6 ns.
+
+Release 2.0 had its gates at the centre of their loads, with 338 tree cells ahead of them, and
+idle power at 12.85 % of busy. Release 1.x had them in a cluster at the ``clk`` port, with 65
+tree cells ahead of them, and 9.74 % of a smaller busy figure (1.55 of 15.94 mW). The hub aims
+at about 100 tree cells ahead of the gates and idle power of 8 % of busy or less.

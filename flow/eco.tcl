@@ -75,8 +75,13 @@ proc report_scenes {title} {
 report_scenes "Worst slack and failing ends before the repair"
 
 # The layout before the repair
-# Cells and pins are kept by name, since a removed cell would leave its objects dangling.
-remove_fillers
+# Cells and pins are kept by name, since a removed cell would leave its objects dangling. Only
+# the fill comes out, since decap cells are spacers too and stay where they were placed.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 proc net_source {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

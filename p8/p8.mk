@@ -137,10 +137,13 @@ P8_INPUT_CAP = python3 scripts/input_cap.py --max-pf 0.010 --pin-max-pf clk=0.03
 p8-input-cap: p8-views
 	$(P8_INPUT_CAP) $(P8_VIEWS)/$(DESIGN_NAME)_slow.lib $(P8_VIEWS)/$(DESIGN_NAME)_fast.lib
 
+INPUT_CAP_BAD_LOG ?= $(P8_BUILD)/input_cap_bad.log
+
 p8-input-cap-bad:
-	! $(P8_INPUT_CAP) views/$(DESIGN_NAME)_slow.lib views/$(DESIGN_NAME)_fast.lib > $(P8_BUILD)/input_cap_bad.log
-	tail -3 $(P8_BUILD)/input_cap_bad.log
-	grep -q '^INPUT CAP FAIL' $(P8_BUILD)/input_cap_bad.log
+	mkdir -p $(dir $(INPUT_CAP_BAD_LOG))
+	! $(P8_INPUT_CAP) views/$(DESIGN_NAME)_slow.lib views/$(DESIGN_NAME)_fast.lib > $(INPUT_CAP_BAD_LOG)
+	tail -3 $(INPUT_CAP_BAD_LOG)
+	grep -q '^INPUT CAP FAIL' $(INPUT_CAP_BAD_LOG)
 
 # Hand-off views of release 2.0, committed in views/2.0
 .PHONY: p8-release-views p8-release-sums p8-readme-image
@@ -167,7 +170,8 @@ P8_CHECK_VARS = SCAN_NETLIST=$(P8_LAYOUT)/$(DESIGN_NAME).v \
   PATHS_LAYOUT=$(P8_LAYOUT) PATHS_OUT=build/paths/p8 \
   MTBF_NETLIST=$(P8_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(P8_LAYOUT)/$(DESIGN_NAME).spef MTBF_BUILD=build/mtbf/p8 \
   MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
-  XCHECK_BUILD=build/xcheck/p8 DESIGN_FILES="$(P8_RTL_FILES)"
+  XCHECK_BUILD=build/xcheck/p8 DESIGN_FILES="$(P8_RTL_FILES)" \
+  LINT_BUILD=build/lint/p8 SCAN_BUILD=build/scan/p8
 P8_OWN_CHECKS = p8-lint lint-bad scan-shift scan-shift-broken xcheck idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \
   p8-check-floorplan p8-check-floorplan-bad p8-input-cap p8-input-cap-bad p8-equivalence p8-equivalence-bad

@@ -8,6 +8,7 @@ POWER_NETLIST ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).v
 POWER_SDC ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).sdc
 POWER_SPEF ?= $(FLOW_BUILD)/eco/$(DESIGN_NAME).spef
 POWER_BUILD ?= build/power
+SCAN_BUILD ?= build/scan
 
 .PHONY: scan-shift scan-shift-broken idle-power idle-power-bad
 
@@ -16,13 +17,13 @@ scan-shift:
 
 # A copy with scan_in[2] and scan_in[6] exchanged must fail on exactly those two chains
 scan-shift-broken:
-	mkdir -p build/scan
+	mkdir -p $(SCAN_BUILD)
 	! python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) \
-	  --swap-inputs 2 6 > build/scan/swap.log 2>&1
-	cat build/scan/swap.log
-	grep -q '^chain 2 .*: fail' build/scan/swap.log
-	grep -q '^chain 6 .*: fail' build/scan/swap.log
-	grep -q '^scan: 6 passed, 2 failed$$' build/scan/swap.log
+	  --swap-inputs 2 6 > $(SCAN_BUILD)/swap.log 2>&1
+	cat $(SCAN_BUILD)/swap.log
+	grep -q '^chain 2 .*: fail' $(SCAN_BUILD)/swap.log
+	grep -q '^chain 6 .*: fail' $(SCAN_BUILD)/swap.log
+	grep -q '^scan: 6 passed, 2 failed$$' $(SCAN_BUILD)/swap.log
 
 idle-power:
 	python3 scripts/idle_power.py $(POWER_NETLIST) --sdc $(POWER_SDC) \
