@@ -91,9 +91,10 @@ early: $(PLACE_STAMP)
 
 # Continuous integration
 # Lock, design and bench of every configuration; coverage, mutants, the flow through global
-# placement and its checks on release 2.0, the design now changing
-test: model-test lint lint-bad p8-lint bench eco1-bench p8-bench unit p8-unit p8-coverage p8-mutants \
-  event-hold event-hold-bad p8-place p8-check-floorplan p8-check-floorplan-bad p8-placed-equivalence p8-early
+# placement and its checks on release 2.1, the layout now changing
+test: model-test lint lint-bad p8-lint bench eco1-bench p8-bench spares-bench unit p8-unit p8-coverage p8-mutants \
+  event-hold event-hold-bad spares-place spares-check-floorplan spares-check-floorplan-bad \
+    spares-placed-equivalence spares-early spares-measures-placed
 
 # Every stage to GDS, the whole sign-off, then the project's own checks, each with its bad input
 OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floorplan-bad \

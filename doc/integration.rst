@@ -19,6 +19,59 @@ its routed layout (``doc/release.rst``), which changed 30 cells of the configura
 and no pin, moved the figures by at most 3 ps of slack (``runs/eco1-layout.rst``), and has its
 views in ``views/1.1``.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's netlist laid out again in the same outline with the same pins, so
+its abstract drops in where release 2.0's was: the sign-off's frozen check holds the ports, pin
+shapes, pin order and outline to release 2.0's routed layout. Its figures come from the layout
+that ``make spares-views`` builds and from its whole sign-off (``runs/signoff-spares.rst``).
+
+.. list-table:: Release 2.1 against release 2.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.0
+   * - die, core, pins and supply straps
+     - the same as release 2.0
+     - 2,043.84 x 1,572.48 um, as below
+   * - ``clk`` pin capacitance, slow and fast
+     - 23.7 fF, 26.0 fF
+     - 23.2 fF, 25.6 fF
+   * - ``hclk`` pin capacitance, slow and fast
+     - 25.6 fF, 27.5 fF
+     - 12.1 fF, 13.2 fF
+   * - largest other input capacitance
+     - 9.3 fF (``ch2_tdata[7]``, slow)
+     - 8.8 fF (``ch2_tdata[0]``, slow)
+   * - ``clk`` insertion, earliest and latest sinks (Liberty, 0.1 ns slew), slow
+     - 1.27 and 2.67 ns, mean at the registers 2.51 ns
+     - 1.55 and 2.98 ns, mean 2.79 ns
+   * - ``clk`` insertion, fast
+     - 0.57 and 1.14 ns, mean 1.11 ns
+     - 0.71 and 1.29 ns, mean 1.26 ns
+   * - ``hclk`` insertion, slow and fast
+     - 0.86 to 0.88 ns, 0.37 to 0.42 ns
+     - 0.91 to 0.93 ns, 0.38 to 0.42 ns
+   * - leakage, slow corner
+     - 65.8 uW
+     - 63.3 uW
+
+The ``clk`` tree is about 0.3 ns shorter than release 2.0's, since every ``clk`` gate sits at one
+hub between the solver and the Chien array and only the gated branches spread out, so the
+chip's tree may lead the clock pin by that much less. The ``hclk`` root inverter is larger
+(``sg13g2_inv_8``), which doubles the ``hclk`` pin capacitance, still within the 30 fF bound.
+
+The macro holds 64 groups of spare cells for metal-only changes, on a 200 um grid over the
+standard-cell area (1,152 cells, the list and the rules for using them are in the
+specification's section on release 2.1). Their gates and ties are don't-touch, their outputs
+are open, and their 128 scan flops are clocked by the nearest unit gate of ``clk`` and held off
+the scan chains, so the chains keep release 2.0's lengths. A change that uses a spare flop
+joins it to a chain of ``clk`` in the same change. The macro also holds 5,735 decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``), about 200 pF by an estimate from their gate area,
+placed where the static drop is largest. Neither changes a port, a pin or a view's arcs.
+
 Release 2.0
 -----------
 

@@ -1520,7 +1520,10 @@ fences are removed before repair and legalization.
      - 47 %
 
 The solver is not fenced. All four syndrome units and the array pull it into the middle of the
-north half, under the channel pins and into the north gap, above the clock gate hub. With fences
+north half, under the channel pins and into the north gap, above the clock gate hub. Its two
+locator queues, which only the array reads, place beside the array's east side in the
+south-east corner, where the fences leave room (514 of their 540 flops in the hand-off layout),
+so the solver's 255-bit write into them crosses about 0.8 mm. With fences
 of their own, the solver and a correction unit spread over the whole width of the south band
 left global routing a few tracks over its reserve at their edges, and the array at 28 to 31 %
 left it over the reserve at its centre (``runs/spares-floorplan.rst``). The array's fence is

@@ -278,6 +278,13 @@ cannot reach. None of the four moved with P, so the locked testbench needs no ne
 release 2.0.
 Coverage is 99.4 % of lines and 99.6 % of branches.
 
+Release 2.1 is release 2.0's RTL laid out again, so it runs the same bench on the same copy,
+and its configuration includes release 2.0's limits. Its 128 spare flops are off the scan
+chains, so the scan shift check of release 2.1 is told to leave flops named ``spare_*`` off the
+chains (``--off-chain``), and it still fails if none matches or if the remaining count differs
+from the stitching report. The four-state check's bad input is now a copy of the sources under
+check, so for release 2.1 it is the P = 8 copy with the reset of ``irq`` removed.
+
 Own checks
 ----------
 
@@ -312,6 +319,15 @@ Own checks
    * - equivalence of release 2.0's routed netlist with its RTL
      - ``make p8-equivalence``
      - ``make p8-equivalence-bad`` (release 1.1's routed netlist, at P = 4)
+   * - registers at their pins, wake terms, bus lengths and spares of release 2.1's placed and
+       routed layouts (read registers within 300 um of their SRAM pins, output registers
+       within 150 um of their ports, every channel's wake term within 1.2 mm)
+     - ``make spares-measures-placed``, ``make spares-measures``
+     - ``make layout-measures-bad`` (release 2.0's routed layout, whose read registers of
+       buffer 0 sit up to 1.5 mm from their pins)
+   * - floorplan targets and equivalence of release 2.1, as for release 2.0
+     - ``make spares-check-floorplan``, ``make spares-equivalence``
+     - ``make spares-check-floorplan-bad``, ``make spares-equivalence-bad``
    * - Verilator lint (``-Wall``) of the RTL, every warning waived with a reason or failing
      - ``make lint``
      - ``make lint-bad`` (a copy of the RTL with one rest chunk of the syndrome unit sliced one

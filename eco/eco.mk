@@ -129,7 +129,7 @@ ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v SCAN_REPORT=$(ECO
   MTBF_NETLIST=$(ECO1_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(ECO1_LAYOUT)/$(DESIGN_NAME).spef MTBF_BUILD=build/mtbf/eco1 \
   MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
   XCHECK_BUILD=build/xcheck/eco1 DESIGN_FILES="$(ECO1_RTL_FILES)" \
-  LINT_BUILD=build/lint/eco1 SCAN_BUILD=build/scan/eco1
+  LINT_BUILD=build/lint/eco1 SCAN_BUILD=build/scan/eco1 MODEL_CHECK_VIEWS=
 ECO1_OWN_CHECKS = eco1-lint scan-shift scan-shift-broken xcheck idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \
   eco1-equivalence eco1-equivalence-bad eco1-unit eco1-crossing eco1-crossing-bad

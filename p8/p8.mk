@@ -171,7 +171,7 @@ P8_CHECK_VARS = SCAN_NETLIST=$(P8_LAYOUT)/$(DESIGN_NAME).v \
   MTBF_NETLIST=$(P8_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(P8_LAYOUT)/$(DESIGN_NAME).spef MTBF_BUILD=build/mtbf/p8 \
   MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
   XCHECK_BUILD=build/xcheck/p8 DESIGN_FILES="$(P8_RTL_FILES)" \
-  LINT_BUILD=build/lint/p8 SCAN_BUILD=build/scan/p8
+  LINT_BUILD=build/lint/p8 SCAN_BUILD=build/scan/p8 MODEL_CHECK_VIEWS=
 P8_OWN_CHECKS = p8-lint lint-bad scan-shift scan-shift-broken xcheck idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \
   p8-check-floorplan p8-check-floorplan-bad p8-input-cap p8-input-cap-bad p8-equivalence p8-equivalence-bad

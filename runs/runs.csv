@@ -39,3 +39,9 @@ p8-build12,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,clock roots at their pi
 signoff-p8,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,whole sign-off --record of bch_decoder_p8; SIGNOFF PASS; 44987 placed cells; 25.11 mW busy
 release-2.0a,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,make signoff in a fresh clone of 99a22b5 from an empty build: releases 1.0 and 1.1 beside 2.0; all three SIGNOFF PASS with record 30/30; own checks pass on all three layouts; same layouts byte for byte
 release-2.0b,ff0d38098f9d,eco,1.078,0.000,0.080,0,0,938152,signoff --release of bch_decoder_p8 on the same build; DRC without the extra rules; own bench alone for coverage and mutants; SIGNOFF PASS
+spares-build1,ff0d38098f9d,grt,0.010,0.000,0.100,11,,,release 2.1: fences for syndrome units solver and array; registers moved after placement; hub at the core centre
+spares-build9,ff0d38098f9d,grt,-2.040,,0.100,7,,,reset network strung with 60 rebuffer cells by timing-driven placement; stopped
+spares-build10,ff0d38098f9d,grt,0.510,0.000,0.100,6,,,rebuffer cells of the reset network removed after placement; array overflow
+spares-T6,ff0d38098f9d,eco,1.235,0.000,0.084,0,0,,first routed build: no solver or correction fence; correction in the south-east; three wake terms over 1.2 mm
+spares-build26,ff0d38098f9d,eco,0.916,0.000,0.085,0,0,,correction fence 800 x 91 um; array 27 %; reserve 0.55/0.4; hub columns by SRAM side; input buffers of test_mode and hresetn sized up to 11.8 fF
+spares-build27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964930,input buffers held at their size; hand-off layout of release 2.1

@@ -83,3 +83,31 @@ bch_decoder_p8,setup_slack_ns,1.07799
 bch_decoder_p8,synth_cells,35394
 bch_decoder_p8,timed_endpoints,63994
 bch_decoder_p8,wire_length_um,3.49342e+06
+bch_decoder_spares,bench_alternating_sector_cycles,2334
+bch_decoder_spares,bench_busy_end_ns,386277
+bch_decoder_spares,bench_busy_start_ns,109230
+bch_decoder_spares,bench_clean_latency_cycles,10
+bch_decoder_spares,bench_clean_wait_cycles,525
+bch_decoder_spares,bench_early_stop_latency_cycles,224
+bch_decoder_spares,bench_idle_end_ns,529520
+bch_decoder_spares,bench_idle_start_ns,508520
+bch_decoder_spares,bench_latency_cycles,2339
+bch_decoder_spares,bench_parallelism,8
+bch_decoder_spares,bench_sector_cycles,2078
+bch_decoder_spares,bench_single_sector_cycles,2307
+bch_decoder_spares,bench_workload_sectors,28
+bch_decoder_spares,cell_area_um2,964927
+bch_decoder_spares,core_area_um2,3.15309e+06
+bch_decoder_spares,die_area_um2,3.2139e+06
+bch_decoder_spares,excepted_endpoints,124
+bch_decoder_spares,exceptions,18
+bch_decoder_spares,hold_slack_ns,0.074516
+bch_decoder_spares,latency_cycles_over_search,261
+bch_decoder_spares,max_delays_ns,24.166
+bch_decoder_spares,period_ns,8.333
+bch_decoder_spares,power_mw,24.7125
+bch_decoder_spares,sector_cycles_over_search,0
+bch_decoder_spares,setup_slack_ns,0.79964
+bch_decoder_spares,synth_cells,35394
+bch_decoder_spares,timed_endpoints,63994
+bch_decoder_spares,wire_length_um,4.12083e+06

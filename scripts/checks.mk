@@ -13,13 +13,13 @@ SCAN_BUILD ?= build/scan
 .PHONY: scan-shift scan-shift-broken idle-power idle-power-bad
 
 scan-shift:
-	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT)
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(SCAN_BUILD) $(SCAN_OPTIONS)
 
 # A copy with scan_in[2] and scan_in[6] exchanged must fail on exactly those two chains
 scan-shift-broken:
 	mkdir -p $(SCAN_BUILD)
-	! python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) \
-	  --swap-inputs 2 6 > $(SCAN_BUILD)/swap.log 2>&1
+	! python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(SCAN_BUILD) \
+	  $(SCAN_OPTIONS) --swap-inputs 2 6 > $(SCAN_BUILD)/swap.log 2>&1
 	cat $(SCAN_BUILD)/swap.log
 	grep -q '^chain 2 .*: fail' $(SCAN_BUILD)/swap.log
 	grep -q '^chain 6 .*: fail' $(SCAN_BUILD)/swap.log

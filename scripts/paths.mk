@@ -69,6 +69,9 @@ define commit_picture
 
 endef
 
+# Layer reserve of the congestion map, the flow's by default
+HEAT_MAP_FASTROUTE ?= flow/fastroute.tcl
+
 unit-image:
 	$(call layout_picture,flow/unit_image.tcl,$(PATHS_OUT)/unit_image.log,FLOW_IMAGE=$(abspath $(PATHS_OUT))/units.png)
 	grep '^Units:' $(PATHS_OUT)/unit_image.log
@@ -77,7 +80,7 @@ unit-image:
 heat-maps:
 	$(call layout_picture,flow/heat_maps.tcl,$(PATHS_OUT)/heat_maps.log,\
 	  DENSITY_IMAGE=$(abspath $(PATHS_OUT))/density.png CONGESTION_IMAGE=$(abspath $(PATHS_OUT))/congestion.png \
-	  FASTROUTE_TCL=flow/fastroute.tcl $(ROUTING_LAYERS))
+	  FASTROUTE_TCL=$(HEAT_MAP_FASTROUTE) $(ROUTING_LAYERS))
 	sed -n '/Final congestion report/,/Total wirelength/p' $(PATHS_OUT)/heat_maps.log
 	$(call commit_picture,$(PATHS_OUT)/density.png,$(IMAGES_OUT)/placement_density.png,flow/heat_maps.tcl)
 	$(call commit_picture,$(PATHS_OUT)/congestion.png,$(IMAGES_OUT)/routing_congestion.png,flow/heat_maps.tcl)

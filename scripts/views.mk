@@ -41,7 +41,10 @@ endef
 model_check_compare = python3 scripts/model_check.py compare --layout $(1)/layout.rpt --model $(1)/model.rpt \
   $(MODEL_CHECK_TOLERANCE) $(MODEL_CHECK_OPTIONS)
 
-model-check: $(VIEWS_STAMP)
+# The views under check, release 1.0's unless the caller names others (and builds them first)
+MODEL_CHECK_VIEWS ?= $(VIEWS_STAMP)
+
+model-check: $(MODEL_CHECK_VIEWS)
 	rm -rf $(MODEL_CHECK_DIR)/slow $(MODEL_CHECK_DIR)/fast
 	$(call model_check_sessions,slow,$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib,$(MODEL_CHECK_DIR)/slow)
 	$(call model_check_compare,$(MODEL_CHECK_DIR)/slow)
@@ -49,7 +52,7 @@ model-check: $(VIEWS_STAMP)
 	$(call model_check_compare,$(MODEL_CHECK_DIR)/fast)
 
 # The fast model against the slow layout must fail
-model-check-bad: $(VIEWS_STAMP)
+model-check-bad: $(MODEL_CHECK_VIEWS)
 	rm -rf $(MODEL_CHECK_DIR)/bad
 	$(call model_check_sessions,slow,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,$(MODEL_CHECK_DIR)/bad)
 	! $(call model_check_compare,$(MODEL_CHECK_DIR)/bad) > $(MODEL_CHECK_DIR)/bad/compare.log 2>&1

@@ -1,7 +1,7 @@
 # Release 2.1: release 2.0's RTL laid out again, with spare cells and decap
 #
-# The sources are release 2.0's copy under build/p8/src. The stages of flow/flow.mk run in a make
-# of their own with the settings and hooks of flow/spares and their own build folder.
+# The layout starts from release 2.0's synthesized netlist. The stages of flow/flow.mk run in a
+# make of their own with the settings and hooks of flow/spares and their own build folder.
 
 SPARES_BUILD = build/spares
 SPARES_CONFIG = signoff/bch_decoder_spares.toml
@@ -23,31 +23,46 @@ SPARES_LAYOUT = $(SPARES_BUILD)/flow/eco
 SPARES_VIEWS = $(SPARES_BUILD)/flow/views
 SPARES_PLACED_DEF = $(SPARES_BUILD)/flow/placed/$(DESIGN_NAME).placed.def
 
-.PHONY: spares-synth spares-place spares-cts spares-route spares-views
+.PHONY: spares-netlist spares-place spares-cts spares-route spares-views
 
-spares-synth: $(P8_SOURCE_STAMP)
-	$(SPARES_FLOW_MAKE) synth
+# Release 2.0's synthesized netlist with its stamp, which carries the same content hash here
+spares-netlist: $(P8_SOURCE_STAMP)
+	$(P8_FLOW_MAKE) synth
+	stamp=$$(basename $(P8_BUILD)/flow/stamps/synth-*); \
+	if [ -f $(SPARES_BUILD)/flow/stamps/$$stamp ] \
+	    && cmp -s $(P8_BUILD)/flow/synth/$(DESIGN_NAME).v $(SPARES_BUILD)/flow/synth/$(DESIGN_NAME).v; then \
+	  echo "spares-netlist: release 2.0's netlist is in place"; \
+	else \
+	  rm -rf $(SPARES_BUILD)/flow/synth && mkdir -p $(SPARES_BUILD)/flow/stamps \
+	    && cp -a $(P8_BUILD)/flow/synth $(SPARES_BUILD)/flow/synth \
+	    && rm -f $(SPARES_BUILD)/flow/stamps/synth-* && cp -a $(P8_BUILD)/flow/stamps/$$stamp $(SPARES_BUILD)/flow/stamps/; \
+	fi
 
-spares-place: $(P8_SOURCE_STAMP)
+spares-place: spares-netlist
 	$(SPARES_FLOW_MAKE) place
 
-spares-cts: $(P8_SOURCE_STAMP)
+spares-cts: spares-netlist
 	$(SPARES_FLOW_MAKE) cts
 
-spares-route: $(P8_SOURCE_STAMP)
+spares-route: spares-netlist
 	$(SPARES_FLOW_MAKE) route
 
-spares-views: $(P8_SOURCE_STAMP)
+spares-views: spares-netlist
 	$(SPARES_FLOW_MAKE) views
 	sed -i '1s/written by make views/written by make spares-views/' $(addprefix $(SPARES_VIEWS)/,$(RELEASE_VIEWS))
 
+# Lock, design and testbench checks of release 2.1's configuration
+.PHONY: spares-bench
+spares-bench: $(P8_SOURCE_STAMP)
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/spares-bench
+
 # Constraints and taps on the placed layout, and equivalence of the placed netlist with the RTL
 .PHONY: spares-early spares-placed-equivalence
-spares-early: $(P8_SOURCE_STAMP)
+spares-early: spares-netlist
 	$(SPARES_FLOW_MAKE) place
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --early $(SPARES_PLACED_DEF) --out $(SIGNOFF_OUT)/spares-early
 
-spares-placed-equivalence: $(P8_SOURCE_STAMP)
+spares-placed-equivalence: spares-netlist
 	$(SPARES_FLOW_MAKE) equivalence
 
 # Floorplan and scan targets, with release 1.1's pin order as for release 2.0
@@ -117,7 +132,7 @@ SPARES_CHECK_VARS = SCAN_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v \
   MTBF_BUILD=build/mtbf/spares \
   MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
   XCHECK_BUILD=build/xcheck/spares DESIGN_FILES="$(P8_RTL_FILES)" \
-  LINT_BUILD=build/lint/spares SCAN_BUILD=build/scan/spares INPUT_CAP_BAD_LOG=$(SPARES_BUILD)/input_cap_bad.log
+  LINT_BUILD=build/lint/spares SCAN_BUILD=build/scan/spares MODEL_CHECK_VIEWS= SCAN_OPTIONS="--off-chain 'spare_*'" INPUT_CAP_BAD_LOG=$(SPARES_BUILD)/input_cap_bad.log
 SPARES_OWN_CHECKS = p8-lint lint-bad scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad \
   spares-check-floorplan spares-check-floorplan-bad spares-measures layout-measures-bad \
@@ -131,3 +146,25 @@ spares-own-checks: spares-views
 spares-signoff: spares-views
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder_spares
 	$(MAKE) --no-print-directory spares-own-checks
+
+# Metal-only trial of the spare cells
+# A scratch copy of the routed database gets a spare buffer in one net, routed on the touched
+# nets only, and the frozen check holds it to the unchanged layout with base_layers kept. It is
+# a record of what such a change takes, outside the sign-off and the release.
+SPARES_TRIAL = $(SPARES_BUILD)/trial
+TRIAL_SPARE ?= spare_4_4_buf
+TRIAL_NET ?= _05543_
+TRIAL_LOAD ?= _51906_
+TRIAL_PIN ?= B2
+
+.PHONY: spares-trial
+spares-trial: spares-views
+	rm -rf $(SPARES_TRIAL) && mkdir -p $(SPARES_TRIAL)
+	cp $(SPARES_LAYOUT)/$(DESIGN_NAME).odb $(SPARES_TRIAL)/start.odb
+	TRIAL_DB=$(abspath $(SPARES_TRIAL))/start.odb TRIAL_OUT=$(abspath $(SPARES_TRIAL)) \
+	  TRIAL_SPARE=$(TRIAL_SPARE) TRIAL_NET=$(TRIAL_NET) TRIAL_LOAD=$(TRIAL_LOAD) TRIAL_PIN=$(TRIAL_PIN) \
+	  $(call run_layout_script,tests/spare_trial/spare_trial.tcl,$(SPARES_TRIAL)/trial.log)
+	grep '^Trial:' $(SPARES_TRIAL)/trial.log
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) bash tests/spare_trial/gds.sh $(abspath $(SPARES_TRIAL))
+	signoff run tests/spare_trial/trial.toml -j 2 --only frozen,routing,antenna,placement \
+	  --out $(SIGNOFF_OUT)/spares-trial

@@ -65,4 +65,21 @@ if {[llength $reset_buffers]} {
 }
 puts "Rebuffer cells removed from the reset network: [llength $reset_buffers]"
 
+# The input buffers at their pins keep their size
+# Without the chains, repair would size the buffers of test_mode and hresetn up to drive the
+# reset networks, and their input capacitance would pass 10 fF. It buffers behind them instead.
+set held 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Input buffers held at their size: $held"
+
 source [file join [file dirname [info script]] spare_cells.tcl]

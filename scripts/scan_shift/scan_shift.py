@@ -2,6 +2,7 @@
 """Shift a pattern through every scan chain of a stitched gate netlist."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -70,6 +71,8 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build/scan")
     parser.add_argument("--swap-inputs", type=int, nargs=2, metavar=("A", "B"),
                         help="exchange scan_in[A] and scan_in[B] in a copy of the netlist")
+    parser.add_argument("--off-chain", metavar="GLOB",
+                        help="scan flops that no chain holds, such as unused spare flops")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -83,9 +86,15 @@ def main():
 
     chains, total = read_report(args.report)
     netlist = args.netlist.read_text()
-    flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist, re.MULTILINE))
+    names = re.findall(r"^\s*sg13g2_sdf\w+\s+(\S+)", netlist, re.MULTILINE)
+    off_chain = [name for name in names if args.off_chain and fnmatch.fnmatchcase(name, args.off_chain)]
+    if args.off_chain:
+        if not off_chain:
+            fail(f"no scan flop of {args.netlist} matches {args.off_chain}")
+        print(f"scan: {len(off_chain)} flops off the chains ({args.off_chain})")
+    flops = len(names) - len(off_chain)
     if flops != total:
-        fail(f"{args.netlist} has {flops} scan flops, the report {total}")
+        fail(f"{args.netlist} has {flops} scan flops on chains, the report {total}")
 
     args.out.mkdir(parents=True, exist_ok=True)
     variant = "stitched"
