@@ -60,6 +60,11 @@ help:
 	@echo "make p8-unit-cells cells by unit from a synthesis that keeps the units (P = 8)"
 	@echo "make p8-input-cap  input pin capacitance of release 2.0's views against its bounds"
 	@echo "make p8-signoff    the whole sign-off of release 2.0 and the own checks on its layout"
+	@echo "make spares-place  release 2.1's floorplan and placement from release 2.0's netlist"
+	@echo "make spares-views  release 2.1's layout with spares and decap, timing ECO and hand-off views"
+	@echo "make spares-measures registers at their pins, wake terms, buses and spares of release 2.1"
+	@echo "make spares-trial  metal-only trial of a spare cell on a copy of release 2.1's database"
+	@echo "make spares-signoff the whole sign-off of release 2.1 and the own checks on its layout"
 	@echo "make signoff       every release to GDS, the whole sign-off and the own checks of each"
 
 # Reference model

@@ -1626,3 +1626,13 @@ Release 2.0 had its gates at the centre of their loads, with 338 tree cells ahea
 idle power at 12.85 % of busy. Release 1.x had them in a cluster at the ``clk`` port, with 65
 tree cells ahead of them, and 9.74 % of a smaller busy figure (1.55 of 15.94 mW). The hub aims
 at about 100 tree cells ahead of the gates and idle power of 8 % of busy or less.
+
+The hand-off layout (``runs/spares-floorplan.rst``, build 27) holds 5,735 decap cells, 200.0 pF
+by the estimate, with DRC clean, and 112 tree cells ahead of the ``clk`` gates. Its idle power is
+6.22 % of busy by ``make idle-power`` (1.572 of 25.266 mW) and by the sign-off's power check
+over the idle window (1.537 of 24.713 mW), within the aim of 8 %. Every wake source lies within
+1.17 mm of its gate, but a wake term's timed path from a channel's ``tvalid`` pin runs through
+the syndrome unit's input logic at the side of the die and back to the hub, 1.93 to 2.54 mm of
+wire. That misses the plan's 1.2 mm. It keeps +0.800 ns at the slow corner, the block's worst
+setup slack, and placing syndrome units 2 and 3 between the channel pins and the hub would
+shorten it at the cost of their write buses (``runs/spares-measures.rst``).

@@ -2,6 +2,7 @@
 """Holds the placed bch_decoder and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -253,6 +254,8 @@ def main():
     parser.add_argument("--scan", required=True, help="scan stitching report")
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--pin-order-lef", help="abstract whose pin order every edge must keep")
+    parser.add_argument("--off-chain", metavar="GLOB",
+                        help="scan flops that no chain holds, such as unused spare flops")
     args = parser.parse_args()
 
     failures = []
@@ -393,7 +396,11 @@ def main():
     check(len(core) == 7 and all(chains[i][0] == "clk" for i in range(7)) and max(core) - min(core) <= 1,
           f"chains 0 to 6 on clk, lengths {core} equal within one")
     check(7 in chains and chains[7][0] == "hclk", f"chain 7 on hclk, length {chains.get(7, ('', 0))[1]}")
-    placed_scan = sum(1 for master, _ in layout["components"].values() if master.startswith("sg13g2_sdf"))
+    scan_names = [name for name, (master, _) in layout["components"].items() if master.startswith("sg13g2_sdf")]
+    off_chain = [name for name in scan_names if args.off_chain and fnmatch.fnmatchcase(name, args.off_chain)]
+    if args.off_chain:
+        check(bool(off_chain), f"{len(off_chain)} scan flops off the chains ({args.off_chain})")
+    placed_scan = len(scan_names) - len(off_chain)
     check(sum(length for _, length in chains.values()) == scan_flops == placed_scan,
           f"chains hold every scan flop of the layout ({placed_scan})")
     plain = sum(1 for master, _ in layout["components"].values() if re.match(r"sg13g2_dfr", master))

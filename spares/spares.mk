@@ -71,7 +71,7 @@ spares_check_floorplan = python3 scripts/check_floorplan.py --sram-lef $(SRAM_LE
   --config flow/config.mk --config flow/p8/config.mk --config flow/spares/config.mk \
   --outline-mk $(SPARES_BUILD)/flow/floorplan/outline.mk --outline $(SPARES_BUILD)/flow/floorplan/outline.rpt \
   --scan $(SPARES_BUILD)/flow/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/scan_chains.rpt \
-  --pin-order-lef views/1.1/$(DESIGN_NAME).lef
+  --pin-order-lef views/1.1/$(DESIGN_NAME).lef --off-chain 'spare_*'
 
 .PHONY: spares-check-floorplan spares-check-floorplan-bad
 spares-check-floorplan:

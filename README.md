@@ -8,81 +8,109 @@ Chien search array (P = 8 positions per cycle) find the errors, and the correcte
 on one 64-bit AXI4-Stream with a status word each. A 32-bit AHB-Lite register bank on its own
 60 MHz clock holds the enables, the threshold, the counters and the interrupt.
 
-![Routed layout of release 2.0](doc/images/bch_decoder.png)
+![Routed layout of release 2.1](doc/images/bch_decoder.png)
 
-The newest layout is release 2.0: release 1.1's design at the planned Chien parallelism of 8,
-which releases one corrected sector every 2,078 cycles with all four channels streaming, laid
-out anew in its own outline with a floorplan designed for the wider array (`doc/release.rst`).
-Its RTL is release 1.1's with `p8/rtl.patch` (`CHIEN_PAR` = 8), frozen with its outline at
-`e627a8c`. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-p8.rst`,
-`signoff/bch_decoder_p8.toml`) and the project's own checks, and every target below is met.
-Release 2.0 is commit `99a22b5`, on which a fresh clone passed `make signoff` (all three
-releases) and release 2.0's `--release` run (`runs/release-2.0.rst`).
+The newest layout is release 2.1: release 2.0's design, with the same RTL (frozen at `e627a8c`),
+outline and pins, laid out again for tape-out (`doc/release.rst`). It holds 64 groups of spare
+cells for metal-only changes and 200 pF of decap (an estimate), places the syndrome units, the
+Chien array and the correction unit along the data flow with every SRAM read register and
+output register at its pin, and keeps every `clk` clock gate at one hub, so that idle power fell
+to 6.2 % of busy. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.rst`,
+`signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
+order and outline to release 2.0's layout, and the project's own checks. A metal-only trial
+put a spare buffer into a live net and passed the frozen check with every cell in place
+(`runs/spares-trial.rst`). Release 2.1 is commit `483d10a`, on which a fresh clone ran `make
+signoff` (all four releases) and release 2.1's `--release` run (`runs/release-2.1.rst`).
 
-Releases 1.0 and 1.1 stay as released and run the Chien array at P = 4. Release 1.0 is commit
-`2546a3b`, built by `make views` from the RTL frozen at `93763de` (`runs/release-1.0.rst`).
-Release 1.1 is commit `bc9c586`: release 1.0 with ECO 1 on its routed layout, which makes the
-configuration crossing a strict four-phase handshake through a reset of either side, from the
-RTL of `93763de` with `eco/rtl.patch` (`36ffeaf`, `runs/release-1.1.rst`).
+Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
+sector every 2,078 cycles with all four channels streaming. Its RTL is release 1.1's with
+`p8/rtl.patch` (`CHIEN_PAR` = 8), frozen with its outline at `e627a8c`, and it is commit
+`99a22b5` (`runs/release-2.0.rst`). Releases 1.0 and 1.1 stay as released and run the Chien
+array at P = 4. Release 1.0 is commit `2546a3b`, built by `make views` from the RTL frozen at
+`93763de` (`runs/release-1.0.rst`). Release 1.1 is commit `bc9c586`: release 1.0 with ECO 1 on
+its routed layout, which makes the configuration crossing a strict four-phase handshake through
+a reset of either side, from the RTL of `93763de` with `eco/rtl.patch` (`36ffeaf`,
+`runs/release-1.1.rst`). Releases 1.0, 1.1 and 2.0 still rebuild byte for byte.
 
 ## Targets and results
 
-Release 2.0's figures come from the layout that `make p8-views` builds from the RTL of
-`e627a8c`, its whole sign-off with `--record` (`signoff-p8`, working tree at `611867f`) and
-`make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
+Release 2.1's figures come from the layout that `make spares-views` builds from release 2.0's
+netlist, its whole sign-off with `--record` (`signoff-spares`, working tree at `483d10a`) and
+`make spares-own-checks` on the same layout. Release 2.0's come from the layout that `make
+p8-views` builds from the RTL of `e627a8c`, its whole sign-off with `--record` (`signoff-p8`,
+working tree at `611867f`) and `make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
 whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
 and `signoff-06` (working tree at `8cd22b8`). Runs are recorded in `runs/`. Power figures rest on
-activity without cell delays at the typical corner, so they are estimates. Release 2.0's
-throughput and latency limits are those of P = 8, release 1.x's those of P = 4.
+activity without cell delays at the typical corner, so they are estimates. Releases 2.x
+have the throughput and latency limits of P = 8, releases 1.x those of P = 4.
 
-| Target (specification) | Limit | Release 2.0 | Release 1.1 | Release 1.0 | Runs (2.0; 1.1; 1.0) and commits |
-|---|---|---|---|---|---|
-| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met | met | `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
-| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
-| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Static IR drop per rail | 2 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Idle standard-cell power | at most 15 % of busy | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
-| Chien parallelism P | 8 (2.0); 4 to 16 (1.x) | 8 | 4 | 4 (set by the sizing rule) | `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
-| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.0), 4,178 (1.x) | 2,078 | 4,156 | 4,156 | `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.0), 4,526 (1.x) | 2,339 | 4,417 | 4,417 | `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
-| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 44,987 standard cells | 42,870 | 42,872 | `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | the same | the same | `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Testbench coverage and mutants | 90 %; 85 % and 70 % | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | - | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
+| Target (specification) | Limit | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Runs (2.1; 2.0; 1.1; 1.0) and commits |
+|---|---|---|---|---|---|---|
+| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.800 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-spares`, `slack`, working tree at `483d10a`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.075 ns | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-spares`, `slack`, working tree at `483d10a`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, working tree at `483d10a`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
+| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, working tree at `483d10a`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
+| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, working tree at `483d10a`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, working tree at `483d10a`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, working tree at `483d10a`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | release 2.0's pins and order (frozen) | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `signoff-spares`, `frozen`, working tree at `483d10a`; `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | met | `signoff-spares`, `routing`, working tree at `483d10a`; `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Static IR drop per rail | 2 % | 0.068 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-spares`, `ir`, working tree at `483d10a`; `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Idle standard-cell power | at most 15 % of busy | own check 6.22 % (1.572 of 25.266 mW); sign-off's power check 6.22 % (1.537 of 24.713 mW) | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.1 layout, `signoff-spares`, `power`, `483d10a`; `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
+| Chien parallelism P | 8 (2.x); 4 to 16 (1.x) | 8 | 8 | 4 | 4 (set by the sizing rule) | `signoff-spares`, `goals`, working tree at `483d10a`; `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
+| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.x), 4,178 (1.x) | 2,078 | 2,078 | 4,156 | 4,156 | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.x), 4,526 (1.x) | 2,339 | 2,339 | 4,417 | 4,417 | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 9.3 fF; `clk` 26.0 fF, `hclk` 27.5 fF | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make spares-input-cap` on the 2.1 layout, `483d10a`; `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
+| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 47,798 standard cells with 1,152 spares (and 5,735 decap cells) | 44,987 standard cells | 42,870 | 42,872 | `signoff-spares`, `placement`, working tree at `483d10a`; `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | the same | the same | `signoff-spares`, `drc`, `lvs`, working tree at `483d10a`; `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Testbench coverage and mutants | 90 %; 85 % and 70 % | the same as 2.0 | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-spares`, `coverage`, `mutants`, working tree at `483d10a`; `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | - | - | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | -; `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
+| SRAM read registers next to their macros; reads (release 2.1) | within about 300 um; +1.70 ns or better | 73 um at most (means 52 to 54 um); reads +2.114 ns | up to 1,518 um; +1.222 ns | - | +1.70 ns | `make spares-measures`, `runs/paths-spares.rst`, `483d10a`; `layout-measures-bad`, `runs/paths-p8.rst`; -; `paths-01` |
+| Release and status output registers next to their pins (release 2.1) | next to their pins (150 um by the own check) | 40 um mean, 71 um at most | up to 1,105 um | - | - | `make spares-measures`, `483d10a`; `layout-measures-bad` |
+| Wake terms into the clock gates (release 2.1) | about 1.2 mm | not met: 1.17 mm at most from a wake source to its gate, but the path from a channel's `tvalid` runs 1.93 to 2.54 mm through the syndrome unit's input logic | 2.41 mm (channel 2's path) | - | - | `make spares-measures`, `runs/paths-spares.rst`, `483d10a`; `runs/paths-p8.rst` |
+| Clock tree cells ahead of the gates (release 2.1) | as few as the enables allow | 112 on `clk`, 20 on `hclk` | 338, 23 | 65, 19 | 65, 19 | `build/spares/flow/cts` clock report, `483d10a`; release 2.0's and 1.0's |
+| Spare cells and decap (release 2.1) | spares for a fix of a few gates and two flops anywhere; decap ahead of detailed routing | 64 groups on a 200 um grid, 1,152 cells; 5,735 decap cells, about 200 pF (estimate); metal-only trial passes the frozen check with base layers kept | none | none | none | `signoff-spares`, `runs/spares-floorplan.rst`, `runs/spares-trial.rst`, `483d10a` |
 
 The sign-off timed each layout flat, since the block is one level. The hand-off views (the
 abstract LEF, the slow and fast Liberty models and the SDC of each mode) are committed in
-`views/2.0` for release 2.0, `views/1.1` for release 1.1 and `views/` for release 1.0, and each
-configuration's sign-off proves its own equal to the rebuilt ones.
+`views/2.1` for release 2.1, `views/2.0` for release 2.0, `views/1.1` for release 1.1 and
+`views/` for release 1.0, and each configuration's sign-off proves its own equal to the rebuilt
+ones. Release 2.1's LEF has release 2.0's pins.
 
 ## Closed and open
 
+Closed with release 2.1: spare cells for metal-only changes (64 groups of 13 spares of the
+design's own types, on a 200 um grid) and decap inserted ahead of detailed routing, with DRC
+and LVS clean; every SRAM read register within 73 um of its pin and reads at +2.114 ns; the
+release and status output registers within 71 um of their pins; units placed along the data
+flow; every logic cell with its unit in the unit picture; and idle power at 6.22 % of busy by
+the own check and by the sign-off's power check, with 112 clock tree cells ahead of the gates
+against 338. A metal-only trial on a copy of the routed database used one spare and passed the
+frozen check with the base layers kept. The plan was reviewed by reading before the layout was
+judged (DR-26 to DR-35). Continuous integration runs the flow through placement and its checks
+on release 2.1, and `make signoff` builds and signs off all four releases, side by side.
 Closed with release 2.0: the planned Chien parallelism of 8 and its throughput (2,078 cycles
-per sector against 2,100) and latency (2,339 against 2,448), in a layout of its own that
-passes its whole sign-off and the own checks. The three floorplan findings that release 1.0
-left open are closed: the Chien array places as one block at the centre, every clock gate sits
-with its registers, so the wake terms from the channel pins no longer cross to the west edge,
-and every input has a buffer at its pin, so the Liberty views hold no long input wire and
-their input capacitance is bounded. The plan was reviewed by reading before the change landed
-(DR-20 to DR-25). Continuous integration now runs the flow through placement and its checks on
-release 2.0, and `make signoff` builds and signs off all three releases (138 minutes in a
-fresh clone, releases 1.x beside release 2.0). Closed with release
-1.1: the configuration crossing is a strict four-phase handshake through a reset of either side
-(DR-16 to DR-19). Closed with release 1.0: the locked outline goal, a scripted timing ECO on the
-routed database, lint with written waivers, the worst paths by class, the model check of the
-views and the synchronizer MTBF. `signoff/pending` and `tb/pending` are empty and absent.
+per sector against 2,100) and latency (2,339 against 2,448), in a layout of its own, and the
+findings that release 1.0's floorplan left open (DR-20 to DR-25). Closed with release 1.1: the
+configuration crossing is a strict four-phase handshake through a reset of either side (DR-16
+to DR-19). Closed with release 1.0: the locked outline goal, a scripted timing ECO on the routed
+database, lint with written waivers, the worst paths by class, the model check of the views and
+the synchronizer MTBF. `tb/pending` is empty and absent.
 
 Open, each with its reason in the document named:
 
-- Four mutants survive in releases 1.1 and 2.0 (two of all, two of control), and five in
+- The wake terms of release 2.1 are not within about 1.2 mm as paths. Every wake source lies
+  within 1.17 mm of its gate at the hub, but the path from a channel's `tvalid` to its syndrome
+  unit's gate runs through the unit's input logic at the die's side and spans 1.93 to 2.54 mm
+  (channel 2: 2.34 mm, against 2.41 mm in release 2.0). It keeps +0.800 ns, the block's worst
+  setup slack. Placing syndrome units 2 and 3 between the channel pins and the hub would
+  shorten it, at the cost of their write buses. It stands in `signoff/pending`
+  (`runs/paths-spares.rst`).
+- In release 2.1 the solver's locator queues place in the south-east corner beside the array,
+  and the correction unit's buses from the north SRAMs run about 1.7 mm (specification,
+  Placement along the data flow).
+- Four mutants survive in releases 1.1 and 2.x (two of all, two of control), and five in
   release 1.0. No port shows what they change, and the sign-off's mutant check runs a flattened
   copy, which the bound unit checks that catch the two of control cannot see
   (`doc/verification.rst`).
@@ -92,15 +120,11 @@ Open, each with its reason in the document named:
 - Synthesis warns (FLOW-064) that clock gate enables are unknown in its own runs from power-up
   without a reset. No check runs the gates that way (`doc/verification.rst`).
 - The slow and fast SPEF carry the kit's one RC model with the capacitance scaled, the IR drop
-  is the block's own share with ideal TopMetal1 feeds, and power figures leave out glitches
-  (`doc/integration.rst`).
+  is the block's own share with ideal TopMetal1 feeds, power figures leave out glitches, and
+  the decap's capacitance is an estimate from its gate area (`doc/integration.rst`).
 - The macro has no memory BIST, and scan does not reach the SRAM arrays.
 - The block places about 45,000 cells at P = 8 against the requirements' estimate of 30,000
-  (`runs/units-p8.rst`); the specification now plans that size.
-- Release 2.0's idle power has less margin than release 1.x's (12.85 % against 9.74 %), because
-  the free clock tree now runs out to the gates at their registers.
-- The release unit's output registers are still not bound next to the south gap, a floorplan
-  change that release 1.0's worst paths suggested (specification, Floorplan).
+  (`runs/units-p8.rst`); the specification plans that size.
 
 ## Using the repository
 
@@ -116,17 +140,21 @@ Open, each with its reason in the document named:
 | `make eco1-layout`, `make eco1-views`, `make eco1-release-views` | ECO 1 on release 1.0's routed layout, release 1.1's views, and their copy into `views/1.1` |
 | `make eco1-signoff` | ECO 1's whole sign-off and the own checks on its layout |
 | `make p8-source`, `make p8-bench`, `make p8-unit` | release 2.0's sources (release 1.1's patched copy at P = 8), its lock, design and bench checks, and its unit benches |
-| `make p8-place`, `make p8-early`, `make p8-check-floorplan`, `make p8-placed-equivalence` | release 2.0's synthesis and placement, and the checks that continuous integration runs on it |
+| `make p8-place`, `make p8-early`, `make p8-check-floorplan`, `make p8-placed-equivalence` | release 2.0's synthesis and placement, and its floorplan and equivalence checks |
 | `make p8-views`, `make p8-release-views`, `make p8-release-sums` | release 2.0's layout to GDS and its views, their copy into `views/2.0`, and the sums of the GDS, netlist and SPEF |
 | `make p8-unit-cells`, `make p8-placed-units`, `make p8-input-cap` | cells by unit at P = 8, and the input capacitance of release 2.0's views |
 | `make p8-signoff` | release 2.0's whole sign-off and the own checks on its layout |
-| `make signoff` | every release to GDS, then the whole sign-off and the own checks of each: releases 1.0 and 1.1 beside release 2.0 |
+| `make spares-place`, `make spares-early`, `make spares-check-floorplan`, `make spares-placed-equivalence`, `make spares-measures-placed` | release 2.1's floorplan and placement from release 2.0's netlist, and the checks that continuous integration runs on it |
+| `make spares-views`, `make spares-release-views`, `make spares-release-sums` | release 2.1's layout to GDS and its views, their copy into `views/2.1`, and the sums of the GDS, netlist and SPEF |
+| `make spares-measures`, `make spares-trial` | registers at their pins, wake terms, buses and spares of the routed layout; the metal-only trial of a spare cell on a copy of it |
+| `make spares-bench`, `make spares-signoff` | release 2.1's lock, design and bench checks; its whole sign-off and the own checks on its layout |
+| `make signoff` | every release to GDS, then the whole sign-off and the own checks of each, the four releases side by side |
 
 `make help` lists every target. The sign-off is the installed `signoff` command, configured in
 `signoff/bch_decoder.toml` for release 1.0, `signoff/bch_decoder_eco1.toml` for release 1.1,
 which both include the specification's limits in `signoff/bch_decoder.limits.toml`, and
-`signoff/bch_decoder_p8.toml` for release 2.0, which includes the limits at P = 8 in
-`signoff/bch_decoder_p8.limits.toml`. The build needs the installed EDA tools, the IHP SG13G2 PDK
+`signoff/bch_decoder_p8.toml` for release 2.0 and `signoff/bch_decoder_spares.toml` for release
+2.1, which both include the limits at P = 8 in `signoff/bch_decoder_p8.limits.toml`. The build needs the installed EDA tools, the IHP SG13G2 PDK
 in `$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. Which tool runs each step, and their
 versions, is in `tools/README.rst`. Build products go to `build/`.
 
@@ -137,5 +165,5 @@ versions, is in `tools/README.rst`. Build products go to `build/`.
 - `doc/design_review.rst`: the review of the plan and where each finding is covered
 - `doc/integration.rst`: notes for the chip team
 - `doc/verification.rst`: the reference model, the testbench runs, coverage, mutants, lint and the own checks
-- `doc/release.rst`: releases 2.0, 1.1 and 1.0, their views, checksums, runs and open items
+- `doc/release.rst`: releases 2.1, 2.0, 1.1 and 1.0, their views, checksums, runs and open items
 - `runs/`: the table of runs and a record of each run that decided something
