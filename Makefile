@@ -106,14 +106,15 @@ OWN_CHECKS = lint lint-bad event-hold event-hold-bad check-floorplan check-floor
   scan-shift scan-shift-broken xcheck xcheck-bad idle-power idle-power-bad \
   model-check model-check-bad worst-paths worst-paths-bad mtbf mtbf-bad
 # Every release to GDS first: release 1.0, ECO 1 (release 1.1) on its layout, release 2.0 and
-# release 2.1, at their pinned thread counts (8 for release 1.0, 7 for the others). The four
-# sign-offs then run side by side, 4 jobs each, each followed by the own checks of its release,
-# which keep their outputs in folders of their own.
+# release 2.1, at their pinned thread counts (8 for release 1.0, 7 for the others). The
+# sign-offs then run three at a time, 5 jobs each, each followed by the own checks of its
+# release, which keep their outputs in folders of their own. Four at a time took 46 of the
+# machine's 47 GB during their DRC and the kernel stopped one.
 .PHONY: signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 signoff-release-2.1
 signoff:
 	$(MAKE) --no-print-directory views eco1-views p8-views spares-views
-	$(MAKE) --no-print-directory -j 4 signoff-release-1.0 signoff-release-1.1 signoff-release-2.0 \
-	  signoff-release-2.1 SIGNOFF_JOBS=4
+	$(MAKE) --no-print-directory -j 3 signoff-release-2.1 signoff-release-2.0 signoff-release-1.0 \
+	  signoff-release-1.1 SIGNOFF_JOBS=5
 
 signoff-release-1.0:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
