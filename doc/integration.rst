@@ -72,6 +72,12 @@ joins it to a chain of ``clk`` in the same change. The macro also holds 5,735 de
 (``sg13g2_decap_8`` and ``sg13g2_decap_4``), about 200 pF by an estimate from their gate area,
 placed where the static drop is largest. Neither changes a port, a pin or a view's arcs.
 
+Over the busy window of the sustained workload the macro draws 24.71 mW at the typical corner
+and 1.54 mW in the idle window, 6.2 % of busy, by the sign-off's power check. The grid holds the
+static drop to 0.068 %. ``make model-check`` passes on release 2.1's views at both corners (396
+slacks of 236 ports each), and the worst synchronizer MTBF is 6.2e18 years
+(``runs/signoff-spares.rst``).
+
 Release 2.0
 -----------
 

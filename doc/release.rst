@@ -4,14 +4,16 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``bch_decoder`` is commit ``483d10a``. It is release 2.0's design, with the RTL
+Release 2.1 of ``bch_decoder`` is commit ``e795e5b``. It is release 2.0's design, with the RTL
 frozen at ``e627a8c``, its outline and its pins, laid out again for tape-out by ``make
 spares-views`` from release 2.0's synthesized netlist, and signed off by
 ``signoff/bch_decoder_spares.toml``, which includes release 2.0's locked limits and holds the
 ports, pin shapes, pin order and outline to release 2.0's routed layout. A fresh clone of it
-with an empty build folder ran ``make signoff``, which signs off all four releases, and
-``signoff run signoff/bch_decoder_spares.toml --release`` (``runs/release-2.1.rst``).
-Releases 1.0, 1.1 and 2.0 stay as they were released and rebuild byte for byte.
+with an empty build folder passed ``signoff run signoff/bch_decoder_spares.toml --release``.
+A fresh clone of ``81bc9fc`` rebuilt the layouts and views of all four releases byte for byte,
+but its ``make signoff`` was stopped by the kernel for memory while four sign-offs ran at once,
+and the target has not run to its end since it was changed to three at a time
+(``runs/release-2.1.rst``). Releases 1.0, 1.1 and 2.0 stay as they were released.
 
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,7 +86,8 @@ Runs of release 2.1
 
 Open in release 2.1: the path of each channel's wake term from its ``tvalid`` pin runs 1.93 to
 2.54 mm through the syndrome unit's input logic (``signoff/pending``), the solver's locator
-queues place in the south-east corner, and the items that release 2.0 left open.
+queues place in the south-east corner, no whole ``make signoff`` is on record, and the items
+that release 2.0 left open.
 
 Release 2.0
 -----------

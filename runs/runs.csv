@@ -45,3 +45,6 @@ spares-build10,ff0d38098f9d,grt,0.510,0.000,0.100,6,,,rebuffer cells of the rese
 spares-T6,ff0d38098f9d,eco,1.235,0.000,0.084,0,0,,first routed build: no solver or correction fence; correction in the south-east; three wake terms over 1.2 mm
 spares-build26,ff0d38098f9d,eco,0.916,0.000,0.085,0,0,,correction fence 800 x 91 um; array 27 %; reserve 0.55/0.4; hub columns by SRAM side; input buffers of test_mode and hresetn sized up to 11.8 fF
 spares-build27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964930,input buffers held at their size; hand-off layout of release 2.1
+signoff-spares,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,whole sign-off --record of bch_decoder_spares; SIGNOFF PASS 31 with frozen against release 2.0; 47798 placed cells with 1152 spares and 5735 decap; 24.71 mW busy; idle 6.22 %
+release-2.1a,ff0d38098f9d,eco,,,,0,,,make signoff in a fresh clone of 81bc9fc: four layouts and 24 views byte for byte; stopped by the kernel for memory with four sign-offs at once (75 checks passed, none failed)
+release-2.1b,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,signoff --release of bch_decoder_spares in a fresh clone of e795e5b; SIGNOFF PASS 32 with record 30/30

@@ -19,8 +19,10 @@ to 6.2 % of busy. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spar
 `signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
 order and outline to release 2.0's layout, and the project's own checks. A metal-only trial
 put a spare buffer into a live net and passed the frozen check with every cell in place
-(`runs/spares-trial.rst`). Release 2.1 is commit `483d10a`, on which a fresh clone ran `make
-signoff` (all four releases) and release 2.1's `--release` run (`runs/release-2.1.rst`).
+(`runs/spares-trial.rst`). Release 2.1 is commit `e795e5b`, on which a fresh clone passed
+release 2.1's `--release` run. A fresh clone of `81bc9fc` rebuilt all four releases byte for
+byte, but its `make signoff` stopped when four sign-offs at once ran the machine out of memory,
+so no whole `make signoff` is on record for this release (`runs/release-2.1.rst`).
 
 Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
 sector every 2,078 cycles with all four channels streaming. Its RTL is release 1.1's with
@@ -35,8 +37,9 @@ a reset of either side, from the RTL of `93763de` with `eco/rtl.patch` (`36ffeaf
 ## Targets and results
 
 Release 2.1's figures come from the layout that `make spares-views` builds from release 2.0's
-netlist, its whole sign-off with `--record` (`signoff-spares`, working tree at `483d10a`) and
-`make spares-own-checks` on the same layout. Release 2.0's come from the layout that `make
+netlist, its whole sign-off with `--record` (`signoff-spares`, working tree at `e795e5b`) and
+`make spares-own-checks` on the same layout (at `483d10a`, the floorplan check again at
+`81bc9fc`). Release 2.0's come from the layout that `make
 p8-views` builds from the RTL of `e627a8c`, its whole sign-off with `--record` (`signoff-p8`,
 working tree at `611867f`) and `make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
 whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
@@ -46,25 +49,25 @@ have the throughput and latency limits of P = 8, releases 1.x those of P = 4.
 
 | Target (specification) | Limit | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Runs (2.1; 2.0; 1.1; 1.0) and commits |
 |---|---|---|---|---|---|---|
-| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.800 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-spares`, `slack`, working tree at `483d10a`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.075 ns | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-spares`, `slack`, working tree at `483d10a`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, working tree at `483d10a`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
-| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, working tree at `483d10a`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
-| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, working tree at `483d10a`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, working tree at `483d10a`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, working tree at `483d10a`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | release 2.0's pins and order (frozen) | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `signoff-spares`, `frozen`, working tree at `483d10a`; `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | met | `signoff-spares`, `routing`, working tree at `483d10a`; `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Static IR drop per rail | 2 % | 0.068 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-spares`, `ir`, working tree at `483d10a`; `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.800 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-spares`, `slack`, `e795e5b`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.075 ns | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-spares`, `slack`, `e795e5b`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, `e795e5b`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
+| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, `e795e5b`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
+| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, `e795e5b`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, `e795e5b`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, `e795e5b`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | release 2.0's pins and order (frozen) | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `signoff-spares`, `frozen`, `e795e5b`; `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | met | `signoff-spares`, `routing`, `e795e5b`; `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Static IR drop per rail | 2 % | 0.068 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-spares`, `ir`, `e795e5b`; `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | Idle standard-cell power | at most 15 % of busy | own check 6.22 % (1.572 of 25.266 mW); sign-off's power check 6.22 % (1.537 of 24.713 mW) | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.1 layout, `signoff-spares`, `power`, `483d10a`; `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
-| Chien parallelism P | 8 (2.x); 4 to 16 (1.x) | 8 | 8 | 4 | 4 (set by the sizing rule) | `signoff-spares`, `goals`, working tree at `483d10a`; `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
-| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.x), 4,178 (1.x) | 2,078 | 2,078 | 4,156 | 4,156 | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.x), 4,526 (1.x) | 2,339 | 2,339 | 4,417 | 4,417 | `signoff-spares`, `bench`, working tree at `483d10a`; `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Chien parallelism P | 8 (2.x); 4 to 16 (1.x) | 8 | 8 | 4 | 4 (set by the sizing rule) | `signoff-spares`, `goals`, `e795e5b`; `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
+| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.x), 4,178 (1.x) | 2,078 | 2,078 | 4,156 | 4,156 | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.x), 4,526 (1.x) | 2,339 | 2,339 | 4,417 | 4,417 | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 9.3 fF; `clk` 26.0 fF, `hclk` 27.5 fF | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make spares-input-cap` on the 2.1 layout, `483d10a`; `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
-| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 47,798 standard cells with 1,152 spares (and 5,735 decap cells) | 44,987 standard cells | 42,870 | 42,872 | `signoff-spares`, `placement`, working tree at `483d10a`; `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | the same | the same | `signoff-spares`, `drc`, `lvs`, working tree at `483d10a`; `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Testbench coverage and mutants | 90 %; 85 % and 70 % | the same as 2.0 | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-spares`, `coverage`, `mutants`, working tree at `483d10a`; `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 47,798 standard cells with 1,152 spares (and 5,735 decap cells) | 44,987 standard cells | 42,870 | 42,872 | `signoff-spares`, `placement`, `e795e5b`; `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | the same | the same | `signoff-spares`, `drc`, `lvs`, `e795e5b`; `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Testbench coverage and mutants | 90 %; 85 % and 70 % | the same as 2.0 | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-spares`, `coverage`, `mutants`, `e795e5b`; `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | - | - | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | -; `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
 | SRAM read registers next to their macros; reads (release 2.1) | within about 300 um; +1.70 ns or better | 73 um at most (means 52 to 54 um); reads +2.114 ns | up to 1,518 um; +1.222 ns | - | +1.70 ns | `make spares-measures`, `runs/paths-spares.rst`, `483d10a`; `layout-measures-bad`, `runs/paths-p8.rst`; -; `paths-01` |
 | Release and status output registers next to their pins (release 2.1) | next to their pins (150 um by the own check) | 40 um mean, 71 um at most | up to 1,105 um | - | - | `make spares-measures`, `483d10a`; `layout-measures-bad` |
@@ -89,7 +92,8 @@ the own check and by the sign-off's power check, with 112 clock tree cells ahead
 against 338. A metal-only trial on a copy of the routed database used one spare and passed the
 frozen check with the base layers kept. The plan was reviewed by reading before the layout was
 judged (DR-26 to DR-35). Continuous integration runs the flow through placement and its checks
-on release 2.1, and `make signoff` builds and signs off all four releases, side by side.
+on release 2.1, and `make signoff` builds and signs off all four releases, three sign-offs at a
+time.
 Closed with release 2.0: the planned Chien parallelism of 8 and its throughput (2,078 cycles
 per sector against 2,100) and latency (2,339 against 2,448), in a layout of its own, and the
 findings that release 1.0's floorplan left open (DR-20 to DR-25). Closed with release 1.1: the
@@ -99,6 +103,11 @@ database, lint with written waivers, the worst paths by class, the model check o
 the synchronizer MTBF. `tb/pending` is empty and absent.
 
 Open, each with its reason in the document named:
+
+- No whole `make signoff` of the four releases ran to its end in this session: in a fresh clone
+  it built every layout byte for byte and passed every check that had finished, until the
+  kernel stopped one of four concurrent sign-offs for memory. The target now runs three at a
+  time and has not been run since (`runs/release-2.1.rst`).
 
 - The wake terms of release 2.1 are not within about 1.2 mm as paths. Every wake source lies
   within 1.17 mm of its gate at the hub, but the path from a channel's `tvalid` to its syndrome
