@@ -17,7 +17,9 @@ Chien array and the correction unit along the data flow with every SRAM read reg
 output register at its pin, and keeps every `clk` clock gate at one hub, so that idle power fell
 to 6.2 % of busy. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.rst`,
 `signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
-order and outline to release 2.0's layout, and the project's own checks. A metal-only trial
+order and outline to release 2.0's layout, and the project's own checks. One placement target
+is still open: a wake term's path from a channel pin runs up to 2.5 mm, against about 1.2 mm
+planned (below). A metal-only trial
 put a spare buffer into a live net and passed the frozen check with every cell in place
 (`runs/spares-trial.rst`). Release 2.1 is commit `e795e5b`, on which a fresh clone passed
 release 2.1's `--release` run. A fresh clone of `81bc9fc` rebuilt all four releases byte for
