@@ -35,6 +35,12 @@ sign-off does for a release of over 10,000 cells, and its coverage and mutants c
 design's own bench alone (99.4 % of lines, 28 of 30 and 18 of 20 mutants). Its record check
 compared the clone's figures with those that ``runs/signoff.csv`` holds for release 2.1.
 
+To check the own checks of the older releases with their new folders, ``make`` ran the own
+checks of release 1.0 (``OWN_CHECKS``), ``eco1-own-checks`` and ``p8-own-checks`` side by side in
+the working tree at ``9a9f43a``, from 05:48: all three ended with exit code 0 in 26 to 30
+minutes, with the figures of their earlier runs (scan 8 of 8, idle power 9.74 % and 12.85 %,
+396 slacks in the model check, the equivalence proofs) and every bad input failing.
+
 Continuous integration (``bash .ci/run``, 20 steps, release 2.1's flow through placement and its
 checks) passed in a fresh clone of ``e795e5b`` with an empty ``HOME``: 20 passed, 0 failed, in
 19 minutes. A first CI run beside the four sign-offs was stopped for memory and left no result.
