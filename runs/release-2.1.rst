@@ -37,7 +37,7 @@ compared the clone's figures with those that ``runs/signoff.csv`` holds for rele
 
 To check the own checks of the older releases with their new folders, ``make`` ran the own
 checks of release 1.0 (``OWN_CHECKS``), ``eco1-own-checks`` and ``p8-own-checks`` side by side in
-the working tree at ``9a9f43a``, from 05:48: all three ended with exit code 0 in 26 to 30
+the working tree at ``9a9f43a``, from 05:48: all three ended with exit code 0 in 26 to 28
 minutes, with the figures of their earlier runs (scan 8 of 8, idle power 9.74 % and 12.85 %,
 396 slacks in the model check, the equivalence proofs) and every bad input failing.
 
