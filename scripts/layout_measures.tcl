@@ -100,6 +100,7 @@ foreach net [$block getNets] {
     } elseif {[$iterm isInputSignal]} {
       lappend net_loads($net) $iterm
       lappend inputs($inst) $net
+      lappend input_terms($inst) $iterm
       set pin_of($inst,$term_pin($iterm)) $iterm
     }
   }
@@ -209,6 +210,48 @@ proc fanin_starts {net} {
     }
   }
   return $starts
+}
+
+# Longest wire path to a net's driver from a start outside the unit whose names begin with
+# prefix: the pin-to-pin spans of each net along the way, summed over the logic stages. Starts in
+# the unit and constants count -1, so only paths from ports and other units' registers remain.
+proc wire_path {net prefix} {
+  if {[info exists ::path_memo($net)]} {
+    return $::path_memo($net)
+  }
+  set result {-1 {}}
+  set ::path_memo($net) $result
+  if {[info exists ::net_driver($net)]} {
+    set driver $::net_driver($net)
+    if {[info exists ::port_of($driver)]} {
+      set result [list 0.0 $::port_of($driver)]
+    } else {
+      set inst $::term_inst($driver)
+      switch $::kind($inst) {
+        tie {}
+        buffer - logic {
+          foreach input $::input_terms($inst) {
+            set input_net [$input getNet]
+            lassign [wire_path $input_net $prefix] length start
+            if {$length < 0} {
+              continue
+            }
+            set length [expr {$length + [span $::net_driver($input_net) $input]}]
+            if {$length > [lindex $result 0]} {
+              set result [list $length $start]
+            }
+          }
+        }
+        default {
+          if {[string first $prefix $::name_of($inst)] != 0} {
+            set result [list 0.0 [term_name $driver]]
+          }
+        }
+      }
+    }
+  }
+  set ::path_memo($net) $result
+  return $result
 }
 
 # Driver of a net behind buffers and inverters
@@ -406,8 +449,9 @@ foreach gate $gates {
 if {![llength $clk_gates]} {
   utl::error FLW 810 "No clock gate of clk"
 }
-say [format "  %-7s %-10s %-44s %6s %8s %8s %8s  %s" \
-  channel unit gate starts "wake um" "own um" "clk um" "farthest wake start"]
+say "  The wake path is the longest wire along the logic from a start outside the unit, pin to pin."
+say [format "  %-7s %-10s %-44s %6s %8s %8s %8s %8s  %s" \
+  channel unit gate starts "wake um" "path um" "own um" "clk um" "farthest wake start, longest path start"]
 foreach gate [lsort -command by_name $clk_gates] {
   set enable $pin_of($gate,GATE)
   set starts [fanin_starts [$enable getNet]]
@@ -427,16 +471,29 @@ foreach gate [lsort -command by_name $clk_gates] {
       set farthest [term_name $start]
     }
   }
-  say [format "  %-7s %-10s %-44s %6d %8.0f %8.0f %8.0f  %s" $group [string range $unit 2 end] \
+  array unset ::path_memo
+  set enable_net [$enable getNet]
+  lassign [wire_path $enable_net $prefix] path path_start
+  if {$path >= 0} {
+    set path [expr {$path + [span $net_driver($enable_net) $enable]}]
+  } else {
+    set path 0.0
+    set path_start none
+  }
+  say [format "  %-7s %-10s %-44s %6d %8.0f %8.0f %8.0f %8.0f  %s, %s" $group [string range $unit 2 end] \
     [regsub {\.u_cell$} $name_of($gate) {}] \
-    [llength $starts] $largest $own [span $clock_port $pin_of($gate,CLK)] $farthest]
+    [llength $starts] $largest $path $own [span $clock_port $pin_of($gate,CLK)] $farthest $path_start]
   lappend wake($group) [list $largest "$name_of($gate) from $farthest"]
+  lappend wake_path($group) [list $path "$name_of($gate) from $path_start"]
 }
 foreach group [lsort [array names wake]] {
   set largest [lindex [lsort -real -decreasing -index 0 $wake($group)] 0]
   set title [expr {$group eq "shared" ? "shared units" : "channel $group"}]
   say [format "  %-14s %2d gates, largest wake %5.0f um (%s)" \
     $title [llength $wake($group)] {*}$largest]
+  set longest [lindex [lsort -real -decreasing -index 0 $wake_path($group)] 0]
+  say [format "  %-14s %2d gates, longest wake path %5.0f um (%s)" \
+    $title [llength $wake_path($group)] {*}$longest]
 }
 
 # Unit buses
@@ -641,6 +698,12 @@ if {$limit ne ""} {
     foreach pair $wake($channel) {
       if {[lindex $pair 0] > $limit} {
         lappend misses [format "wake term %.0f um from its gate (limit %s um): %s" \
+          [lindex $pair 0] $limit [lindex $pair 1]]
+      }
+    }
+    foreach pair $wake_path($channel) {
+      if {[lindex $pair 0] > $limit} {
+        lappend misses [format "wake path of %.0f um to its gate (limit %s um): %s" \
           [lindex $pair 0] $limit [lindex $pair 1]]
       }
     }

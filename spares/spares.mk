@@ -14,7 +14,8 @@ SPARES_FLOW_VARS = FLOW_BUILD=$(SPARES_BUILD)/flow FLOW_THREADS=$(SPARES_FLOW_TH
   PLACE_INPUTS="flow/scan_stitch.tcl flow/report_place.tcl flow/spares/unit_regions.tcl \
     flow/spares/pin_registers.tcl \
     flow/spares/post_global_place.tcl flow/p8/port_buffers.tcl flow/spares/spare_cells.tcl \
-    flow/spares/hub.tcl" \
+    flow/spares/hub.tcl flow/spares/wake_terms.tcl flow/spares/wake_cones.tcl \
+    flow/spares/wake_nets.tcl" \
   CTS_INPUTS="flow/spares/clock_gates.tcl flow/p8/post_cts.tcl flow/post_cts.tcl flow/clock_report.tcl" \
   ROUTE_INPUTS="flow/global_route.tcl flow/route_gate.tcl flow/spares/route_start.tcl" \
   VIEW_MODEL_EXCEPTIONS="flow/model_exceptions.sdc eco/model_exceptions.sdc"

@@ -16,16 +16,20 @@ foreach name {syndrome_0 syndrome_1 syndrome_2 syndrome_3 correction} {
 # Chien fence and input buffers as in release 2.0
 source [file join [file dirname [info script]] .. p8 port_buffers.tcl]
 
-# Registers and clock gates that unit_regions.tcl held at their places may now be legalized
+# The wake logic's nets apart from the units' own loads, while it is still held
+source [file join [file dirname [info script]] wake_nets.tcl]
+
+# Registers, clock gates and wake logic that unit_regions.tcl held at their places may now be
+# legalized
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [string match sg13g2_*df* [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
       || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "Held registers and gates released: $released"
+puts "Held registers, gates and wake logic released: $released"
 
 # Timing-driven placement strings dozens of rebuffer cells along the reset network to the
 # registers held at the die's edges, up to 78 in a row from the reset bypass to the release

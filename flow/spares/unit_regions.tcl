@@ -153,3 +153,6 @@ source [file join [file dirname [info script]] pin_registers.tcl]
 # The clk clock gates at their hub slots, held through global placement
 source [file join [file dirname [info script]] hub.tcl]
 puts "Clock gates held at the hub: [llength [::place_hub_gates $block FIRM]]"
+
+# The syndrome units' wake logic on the way from the channel pins to their gates at the hub
+source [file join [file dirname [info script]] wake_terms.tcl]
