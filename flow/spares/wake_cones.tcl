@@ -5,9 +5,25 @@
 # placement and by post_global_place.tcl after it, since timing-driven placement rewires some
 # of that logic.
 
+# Flops, latches, clock gates, ties and macros end a cone, and so does an input port's buffer,
+# which stays at its pin
 proc ::wake_is_logic {inst} {
   set master [$inst getMaster]
-  expr {![$master isBlock] && ![regexp {^sg13g2_(?:s?df|dl|slgcp|lgcp|tie)} [$master getName]]}
+  if {[$master isBlock] || [regexp {^sg13g2_(?:s?df|dl[lh]|slgcp|lgcp|tie)} [$master getName]]} {
+    return 0
+  }
+  if {[regexp {^sg13g2_(?:buf|inv)_} [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach bterm [[$iterm getNet] getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
 }
 
 # Unit of a name: the channel unit for g_channel[N].u_x., else the first component

@@ -1,14 +1,10 @@
 # Wake logic's nets apart from the units' own loads
 #
-# wake_terms.tcl held the wake logic beside the hub through global placement. Many of its nets
-# also reach far loads in a unit: the byte transfer of a syndrome unit feeds its counters and
-# data registers, and a register of another unit feeds its own logic. Repair then built one
-# buffer tree for each such net and hung the wake logic's pins at the far end of it, so a
-# channel's wake term ran out to its unit and back again (2,487 um from ch1_tvalid in the first
-# routed trial). Each net between wake logic and other cells is split here at its driver, ahead
-# of repair, by a buffer beside the driver: it takes the other loads where the wake logic drives
-# the net, and the wake logic's loads where another cell does. Repair then buffers each part on
-# its own. Sourced by post_global_place.tcl while the wake logic is still FIRM.
+# Many nets of the wake logic also reach far loads in a unit, such as a syndrome unit's byte
+# transfer, which feeds its counters. Repair built one buffer tree for each such net and hung the
+# wake logic's pins at its far end, out in the unit (2,487 um from ch1_tvalid to its gate in
+# build 29 of runs/spares-floorplan.rst). Each such net is split here at its driver, ahead of
+# repair. Sourced by post_global_place.tcl while the wake logic is still FIRM.
 
 set block [ord::get_db_block]
 set ::wake_orients {}
@@ -20,6 +16,8 @@ foreach core_row [$block getRows] {
 # beside a held gate of the same term
 source [file join [file dirname [info script]] hub.tcl]
 source [file join [file dirname [info script]] wake_cones.tcl]
+set row [ord::microns_to_dbu 3.78]
+set hub_top [tcl::mathfunc::max {*}[lmap gate [::hub_gates $block] {lindex [$gate getLocation] 1}]]
 set joined 0
 foreach entry [::wake_cones $block] {
   lassign $entry gate cone
@@ -30,13 +28,20 @@ foreach entry [::wake_cones $block] {
       break
     }
   }
+  if {$anchor ne ""} {
+    set orient [$anchor getOrient]
+    lassign [$anchor getLocation] x y
+  } else {
+    lassign [$gate getLocation] x
+    set y [expr {$hub_top + 2 * $row}]
+    set orient [dict get $::wake_orients $y]
+  }
   foreach inst $cone {
     if {[$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
-    set place [expr {$anchor eq "" ? $gate : $anchor}]
-    $inst setOrient [$place getOrient]
-    $inst setLocation {*}[$place getLocation]
+    $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr joined
   }
@@ -44,9 +49,7 @@ foreach entry [::wake_cones $block] {
 puts "Wake logic joined after global placement: $joined gates"
 
 proc ::wake_held {inst} {
-  set master [$inst getMaster]
-  expr {[$inst getPlacementStatus] eq "FIRM" && ![$master isBlock]
-        && ![regexp {^sg13g2_(?:s?df|dl|slgcp|lgcp|tie)} [$master getName]]}
+  expr {[$inst getPlacementStatus] eq "FIRM" && [::wake_is_logic $inst]}
 }
 
 set held [dict create]
@@ -86,10 +89,14 @@ proc ::wake_split {net driver loads} {
     $load disconnect
     $load connect $part
   }
-  lassign [[$driver getInst] getLocation] x y
+  lassign [$driver getAvgXY] placed x y
+  if {!$placed} {
+    lassign [[$driver getInst] getLocation] x y
+  }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$wake_buffer getWidth])}]
   set x [expr {[$core xMin] + $site * round(double($x - [$core xMin]) / $site)}]
   set y [expr {[$core yMin] + $row * round(double($y - [$core yMin]) / $row)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row)}]
   if {[dict exists $::wake_orients $y]} {
     $buffer setOrient [dict get $::wake_orients $y]
   }
@@ -126,15 +133,23 @@ dict for {name net} $nets {
   if {$driver eq ""} {
     continue
   }
+  # An output port stays on the driver's net, which is then left to repair
+  set port [llength [$net getBTerms]]
   if {$driver_held} {
     if {[llength $other_loads]} {
       ::wake_split $net $driver $other_loads
     }
-    lappend kept $net
-  } elseif {[llength $held_loads] && [llength $other_loads]} {
+    if {!$port} {
+      lappend kept $net
+    }
+  } elseif {[llength $held_loads] && ([llength $other_loads] || $port)} {
     ::wake_split $net $driver $held_loads
-    ::wake_split $net $driver $other_loads
-    lappend kept $net
+    if {[llength $other_loads]} {
+      ::wake_split $net $driver $other_loads
+    }
+    if {!$port} {
+      lappend kept $net
+    }
   }
 }
 foreach net $kept {

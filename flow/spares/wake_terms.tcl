@@ -1,15 +1,10 @@
 # Wake logic of the unit gates beside their slots at the hub
 #
-# A unit gate's enable is its unit's busy flop or a wake term from ports and other units' flops
-# (the specification, "Clock gating and idle power"). The gates of a wake term also read the unit's own
-# flops (counters, state), so global placement put them in the unit, and the wake term ran from
-# its source out to the unit and back to the hub: 1.9 to 2.5 mm of wire from the channel pins in
-# the first hand-off layout, and up to 2.9 mm from the register bank. Every gate on a path from a
-# start outside the unit (a port, or another unit's flop or macro) to a hub gate's enable is held
-# here in a small block on the north side of its gate's hub column, through global placement, so
-# that each wake term runs about straight from its source to the hub. The unit's own inputs to
-# that logic come from its flops and have most of a cycle. post_global_place.tcl releases the
-# gates again.
+# A wake term's logic also reads its unit's own flops, so left free it placed in the unit, and
+# the term ran from its source out to the unit and back to the hub (up to 3 mm in build 27 of
+# runs/spares-floorplan.rst). Every gate on a path from a start outside the unit to a hub gate's
+# enable is held in a block of rows north of its gate's hub column through global placement.
+# post_global_place.tcl releases it after splitting its nets (wake_nets.tcl).
 
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] wake_cones.tcl]
