@@ -131,6 +131,9 @@ dict for {name net} $nets {
     }
   }
   if {$driver eq ""} {
+    if {[llength $held_loads] && [llength [$net getBTerms]]} {
+      utl::error FLP 999 "Port net [$net getName] drives wake logic without a buffer"
+    }
     continue
   }
   # An output port stays on the driver's net, which is then left to repair
