@@ -431,3 +431,75 @@ hub slots and the bus lengths, and found those right except as below.
      - minor
      - Plan corrected.
      - Spare summary of ``make spares-measures``.
+
+The wake logic at the hub, a later change to release 2.1's plan (specification, Clock gates and
+idle power), had a review by reading of its own: the requirements, the release 2.1 section with
+the changed paragraphs, and the change to the layout scripts (``wake_terms.tcl``,
+``wake_cones.tcl``, ``wake_nets.tcl`` and the edits to ``post_global_place.tcl`` and
+``unit_regions.tcl``). It worked the channel pins through their input buffers, a gate shared by
+two wake terms, a net with an output port, the held nets under later repair, hold fixing and
+ECOs, scan, reset and the rows at the hub. The review was of build 34, whose layout had already
+passed the layout measures. It found no failing case for scan, hold, reset or the hub's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The query after global placement took each channel's ``tvalid`` and ``tlast`` input
+       buffers for wake logic and moved them from their pins to the hub, leaving the port nets
+       680 um long with no buffer (build 34: 95.7 fF at ``ch1_tvalid`` against a 10 fF bound).
+       A port net that drove wake logic directly would have been neither split nor reported.
+     - serious
+     - A cone ends at an input port's buffer. A port that drives wake logic without a buffer
+       stops the flow.
+     - ``make spares-input-cap`` (build 35: 9.4 fF at most); ``tvalid`` and ``tlast`` port
+       nets end at their pins in the routed DEF.
+   * - DR-37
+     - A net with an output port keeps the port on the driver's net, which was then held as it
+       is, so a registered ready output could have been left unbuffered for 0.8 to 1.6 mm.
+     - serious
+     - A net with a port is split but not held, so repair and port buffering still see it.
+     - The sign-off's electrical and slack checks; the build log counts the held nets.
+   * - DR-38
+     - A gate of two wake terms places at the first gate's hub column, up to 353 um from the
+       other gate, and the net between them is held, which can add that much to a term from the
+       register bank.
+     - minor
+     - Left as it is. The measured longest wake path is at most 1,063 um in build 35.
+     - ``make spares-measures`` (longest wake path per gate).
+   * - DR-39
+     - The plan gave the byte transfer's new path as about 1.5 mm within 4.5 ns, with no run
+       behind it. By the plan's geometry it is 1.6 mm to the unit centres and 2.0 mm to the
+       far registers, and 4.5 ns omits the uncertainty and setup.
+     - minor
+     - The plan gives the measured path instead.
+     - ``runs/paths-spares.rst`` (input to register, ``ch*_tvalid`` to the byte counters).
+   * - DR-40
+     - Logic that joins after global placement was placed on its clock gate's own slot when no
+       other gate of its term was held.
+     - minor
+     - Such logic goes two rows above the hub in its gate's column.
+     - The gates go back to their slots before the tree is built, as the clock gate report of
+       the flow lists (largest move of a hub gate 27 um in build 35).
+   * - DR-41
+     - Split buffers went to the driver's origin, which for an SRAM is inside the macro.
+     - minor
+     - They go to the driver's pin.
+     - Legalization; the sign-off's placement check.
+   * - DR-42
+     - The latch pattern also matched the kit's delay cells, so a delay cell on a wake path
+       would have ended the cone as a start from another unit.
+     - minor
+     - Latches are matched by their own names.
+     - None beyond reading: no delay cell exists when the queries run.
+   * - DR-43
+     - Script comments gave figures that no run record carried.
+     - minor
+     - The comments name the builds of ``runs/spares-floorplan.rst``.
+     - Reading.

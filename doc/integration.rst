@@ -37,28 +37,28 @@ that ``make spares-views`` builds and from its whole sign-off (``runs/signoff-sp
      - the same as release 2.0
      - 2,043.84 x 1,572.48 um, as below
    * - ``clk`` pin capacitance, slow and fast
-     - 23.7 fF, 26.0 fF
+     - 23.6 fF, 25.9 fF
      - 23.2 fF, 25.6 fF
    * - ``hclk`` pin capacitance, slow and fast
-     - 25.6 fF, 27.5 fF
+     - 23.8 fF, 26.1 fF
      - 12.1 fF, 13.2 fF
    * - largest other input capacitance
-     - 9.3 fF (``ch2_tdata[7]``, slow)
+     - 9.4 fF (``scan_en`` and ``test_mode``, slow)
      - 8.8 fF (``ch2_tdata[0]``, slow)
    * - ``clk`` insertion, earliest and latest sinks (Liberty, 0.1 ns slew), slow
-     - 1.27 and 2.67 ns, mean at the registers 2.51 ns
+     - 1.18 and 2.59 ns, mean at the registers 2.40 ns
      - 1.55 and 2.98 ns, mean 2.79 ns
    * - ``clk`` insertion, fast
-     - 0.57 and 1.14 ns, mean 1.11 ns
+     - 0.52 and 1.08 ns, mean 1.06 ns
      - 0.71 and 1.29 ns, mean 1.26 ns
    * - ``hclk`` insertion, slow and fast
-     - 0.86 to 0.88 ns, 0.37 to 0.42 ns
+     - 0.84 to 0.87 ns, 0.37 to 0.41 ns
      - 0.91 to 0.93 ns, 0.38 to 0.42 ns
    * - leakage, slow corner
-     - 65.8 uW
+     - 66.3 uW
      - 63.3 uW
 
-The ``clk`` tree is about 0.3 ns shorter than release 2.0's, since every ``clk`` gate sits at one
+The ``clk`` tree is about 0.4 ns shorter than release 2.0's, since every ``clk`` gate sits at one
 hub between the solver and the Chien array and only the gated branches spread out, so the
 chip's tree may lead the clock pin by that much less. The ``hclk`` root inverter is larger
 (``sg13g2_inv_8``), which doubles the ``hclk`` pin capacitance, still within the 30 fF bound.
@@ -68,13 +68,13 @@ standard-cell area (1,152 cells, the list and the rules for using them are in th
 specification's section on release 2.1). Their gates and ties are don't-touch, their outputs
 are open, and their 128 scan flops are clocked by the nearest unit gate of ``clk`` and held off
 the scan chains, so the chains keep release 2.0's lengths. A change that uses a spare flop
-joins it to a chain of ``clk`` in the same change. The macro also holds 5,735 decap cells
+joins it to a chain of ``clk`` in the same change. The macro also holds 5,680 decap cells
 (``sg13g2_decap_8`` and ``sg13g2_decap_4``), about 200 pF by an estimate from their gate area,
 placed where the static drop is largest. Neither changes a port, a pin or a view's arcs.
 
-Over the busy window of the sustained workload the macro draws 24.71 mW at the typical corner
-and 1.54 mW in the idle window, 6.2 % of busy, by the sign-off's power check. The grid holds the
-static drop to 0.068 %. ``make model-check`` passes on release 2.1's views at both corners (396
+Over the busy window of the sustained workload the macro draws 25.18 mW at the typical corner
+and 1.51 mW in the idle window, 6.0 % of busy, by the sign-off's power check. The grid holds the
+static drop to 0.071 %. ``make model-check`` passes on release 2.1's views at both corners (396
 slacks of 236 ports each), and the worst synchronizer MTBF is 6.2e18 years
 (``runs/signoff-spares.rst``).
 

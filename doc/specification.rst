@@ -1612,27 +1612,53 @@ hub's fan-out to 95 gates in leaves of at most 8. Every gated branch runs from t
 registers and is stopped while its unit is idle.
 
 Each gate's enable, its unit's busy flop and its wake term, must reach the hub. The gates are
-held at their slots from the first global placement on, so the enable logic places on the way
-from its sources to the hub. The hub is 680 um from the channel pins, within about 600 um of the
-solver and the Chien array, within about 900 um of the correction and release units, and about
-1.1 mm from the register bank, whose channel enables wake the syndrome units, so no wake term
-needs more than about 1.2 mm. A gate near the root is
-clocked about 1 ns ahead of its registers. A wake term that starts at a channel port has
-8.33 ns less the 3.8 ns port budget, the uncertainty, that 1 ns and the gate's setup, about
-3 ns, against about 1 ns for 1.2 mm of buffered wire at the slow corner. One that starts at a
-register has about 6 ns.
+held at their slots from the first global placement on. The hub is 680 um from the channel
+pins, within about 600 um of the solver and the Chien array, within about 900 um of the
+correction and release units, and about 1.1 mm from the register bank, whose channel enables
+wake the syndrome units, so a wake term that runs straight from its source to the hub needs no
+more than about 1.2 mm. A gate near the root is clocked about 1 ns ahead of its registers. A
+wake term that starts at a channel port has 8.33 ns less the 3.8 ns port budget, the
+uncertainty, that 1 ns and the gate's setup, about 3 ns, against about 1 ns for 1.2 mm of
+buffered wire at the slow corner. One that starts at a register has about 6 ns.
+
+A wake term's logic also reads its unit's own flops: a syndrome unit's byte transfer and ready
+logic read its byte counter and ready flop, and a buffer's request logic its state. Left free,
+that logic places in its unit, and the term runs from its source out to the unit and back to
+the hub. So the wake logic places at the hub:
+
+- Every gate on a path from a start outside the unit (a port, or another unit's flop or macro)
+  to a ``clk`` gate's enable is found by query and held, through the first global placement, in
+  a block of rows just north of its gate's hub column. A cone ends at flops, latches, clock
+  gates, macros and the input ports' buffers, which stay at their pins. In build 35, 13 gates
+  have such logic (the unit gates and the Chien array's stage gate, 185 gates of logic), and
+  the data gates have none.
+- After global placement the query runs again, and logic that timing-driven placement has
+  rewired into a wake term joins the block.
+- Each net between the wake logic and other cells is split at its driver before repair. Where
+  the wake logic drives it, a buffer beside the driver takes the other loads. Where another
+  cell drives it, two buffers beside the driver take the wake logic's loads and the other
+  loads apart. The net at the driver is then held as it is, so that repair can size those
+  buffers but not build one tree for both sides, which hangs the wake logic at the far end. A
+  net with a port is split but not held, and a port that drives wake logic without a buffer
+  stops the flow.
+
+The unit's own inputs to the wake logic come from its flops and have most of a cycle. A
+channel's ``tvalid`` and ``tlast`` now reach their syndrome unit's counters by way of the hub,
+so that bus runs longer than the planned figure above. The worst of those paths in the hand-off
+layout, from ``ch2_tvalid`` to the unit's byte counter, spans 1,492 um of wire and keeps
++1.148 ns at the slow corner (``runs/paths-spares.rst``).
 
 Release 2.0 had its gates at the centre of their loads, with 338 tree cells ahead of them, and
 idle power at 12.85 % of busy. Release 1.x had them in a cluster at the ``clk`` port, with 65
 tree cells ahead of them, and 9.74 % of a smaller busy figure (1.55 of 15.94 mW). The hub aims
 at about 100 tree cells ahead of the gates and idle power of 8 % of busy or less.
 
-The hand-off layout (``runs/spares-floorplan.rst``, build 27) holds 5,735 decap cells, 200.0 pF
-by the estimate, with DRC clean, and 112 tree cells ahead of the ``clk`` gates. Its idle power is
-6.22 % of busy by ``make idle-power`` (1.572 of 25.266 mW) and by the sign-off's power check
-over the idle window (1.537 of 24.713 mW), within the aim of 8 %. Every wake source lies within
-1.17 mm of its gate, but a wake term's timed path from a channel's ``tvalid`` pin runs through
-the syndrome unit's input logic at the side of the die and back to the hub, 1.93 to 2.54 mm of
-wire. That misses the plan's 1.2 mm. It keeps +0.800 ns at the slow corner, the block's worst
-setup slack, and placing syndrome units 2 and 3 between the channel pins and the hub would
-shorten it at the cost of their write buses (``runs/spares-measures.rst``).
+The hand-off layout (``runs/spares-floorplan.rst``, build 35) holds 5,680 decap cells, 200.0 pF
+by the estimate, with DRC clean, 236 gates of wake logic beside the hub and 115 tree cells ahead
+of the ``clk`` gates. Its idle power is 5.99 % of busy by ``make idle-power`` (1.543 of
+25.766 mW) and 6.00 % by the sign-off's power check over the idle window (1.511 of 25.175 mW),
+within the aim of 8 %. Every channel's longest wake path is 981 to 1,063 um of wire, and the
+timed wake paths from the channel pins span 837 to 891 um with +1.007 ns at the slow corner,
+the block's worst setup slack (``runs/spares-measures.rst``, ``runs/paths-spares.rst``). The
+first hand-off layout (build 27), without the wake logic at the hub, had wake paths of 1.58 to
+3.01 mm and +0.800 ns.

@@ -321,7 +321,8 @@ Own checks
      - ``make p8-equivalence-bad`` (release 1.1's routed netlist, at P = 4)
    * - registers at their pins, wake terms, bus lengths and spares of release 2.1's placed and
        routed layouts (read registers within 300 um of their SRAM pins, output registers
-       within 150 um of their ports, every channel's wake term within 1.2 mm)
+       within 150 um of their ports, and for every channel each wake source and the longest
+       wake path within 1.2 mm)
      - ``make spares-measures-placed``, ``make spares-measures``
      - ``make layout-measures-bad`` (release 2.0's routed layout, whose read registers of
        buffer 0 sit up to 1.5 mm from their pins)

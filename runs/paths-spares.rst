@@ -2,20 +2,24 @@ Worst paths of release 2.1 by class
 ===================================
 
 We timed release 2.1's routed layout (``build/spares/flow/eco``, built by ``make spares-views``
-from release 2.0's netlist) with ``make worst-paths`` as part of ``make spares-own-checks``, in
-the same way as release 2.0's (``runs/paths-p8.rst``). The worst setup slack (+0.800 ns) and
-hold slack (+0.075 ns) equal those of the sign-off's slack check on the same layout
-(``runs/signoff-spares.rst``). ``make worst-paths-bad`` fails as it must. The pictures of the
-layout are ``doc/images/2.1/placement_units.png`` (with the spare groups and the clock gates
-marked), ``placement_density.png`` and ``routing_congestion.png`` (``make unit-image
-heat-maps`` with ``PATHS_DEF=build/spares/flow/eco/bch_decoder.def`` and, for the congestion
-map, release 2.1's layer reserve in ``HEAT_MAP_FASTROUTE=flow/spares/fastroute.tcl``).
+from release 2.0's netlist, build 35 of ``runs/spares-floorplan.rst``) with ``make
+worst-paths`` as part of ``make spares-own-checks``, in the same way as release 2.0's
+(``runs/paths-p8.rst``). The worst setup slack (+1.007 ns) and hold slack (+0.076 ns) equal
+those of the sign-off's slack check on the same layout (``runs/signoff-spares.rst``). ``make
+worst-paths-bad`` fails as it must. The pictures of the layout are
+``doc/images/2.1/placement_units.png`` (with the spare groups and the clock gates marked),
+``placement_density.png`` and ``routing_congestion.png`` (``make unit-image heat-maps`` with
+``PATHS_DEF=build/spares/flow/eco/bch_decoder.def`` and, for the congestion map, release 2.1's
+layer reserve in ``HEAT_MAP_FASTROUTE=flow/spares/fastroute.tcl``).
 
-Against release 2.0, the reads out of the SRAMs gained 0.89 ns (+2.114 against +1.222 ns, and
-release 1.0's +1.70 ns), because each read register now sits 73 um or less from its pin. The
-worst setup path is now a clock-gate enable (+0.800 ns), since every ``clk`` gate sits at the
-hub and is clocked about 1.2 ns ahead of its registers, and register to register paths keep
-+0.993 ns.
+Against release 2.0, the reads out of the SRAMs gained 0.86 ns (+2.080 against +1.222 ns, and
+release 1.0's +1.70 ns), because each read register now sits 71 um or less from its pin. The
+worst setup path is a clock-gate enable (+1.007 ns), since every ``clk`` gate sits at the hub
+and is clocked about 1.1 to 1.2 ns ahead of its registers. With the wake logic beside the hub,
+the three worst enable paths from the channel pins span 837 to 891 um of wire, where the first
+hand-off layout (build 27) had 1,931 to 2,540 um and +0.800 ns. A channel's ``tvalid`` now
+reaches its syndrome unit's byte counter by way of the hub (+1.148 ns, 1,492 um), and register
+to register paths keep +1.195 ns.
 
 .. list-table:: Worst slack by class (ns)
    :header-rows: 1
@@ -26,43 +30,43 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - shift hold fast
      - capture hold fast
    * - input to register
-     - +1.137
-     - +0.093
-     - +0.093
-     - +0.093
+     - +1.148
+     - +0.076
+     - +0.076
+     - +0.076
    * - register to register
-     - +0.993
-     - +0.074
-     - +0.074
-     - +0.074
+     - +1.195
+     - +0.086
+     - +0.086
+     - +0.086
    * - register to output
-     - +2.376
-     - +0.148
-     - +0.148
-     - +0.148
+     - +2.521
+     - +0.154
+     - +0.154
+     - +0.154
    * - into the SRAMs
-     - +4.100
-     - +0.209
+     - +4.271
+     - +0.195
      - not timed
      - not timed
    * - out of the SRAMs
-     - +2.114
-     - +1.642
-     - +1.642
-     - +1.642
+     - +2.080
+     - +1.658
+     - +1.658
+     - +1.658
    * - clock-gate enables
-     - +0.800
-     - +0.306
-     - +0.306
-     - +0.306
+     - +1.007
+     - +0.294
+     - +0.294
+     - +0.294
    * - crossings
-     - +5.833
+     - +5.973
      - not timed
      - not timed
      - not timed
    * - reset recovery and removal
-     - +4.276
-     - +0.130
+     - +4.293
+     - +0.245
      - not timed
      - not timed
 
@@ -78,101 +82,101 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``rel_tready``
-     - ``u_release.rel_tdata[25]/D``
-     - +1.137
+     - ``ch2_tvalid``
+     - ``g_channel[2].u_syndrome.byte_count[11]/D``
+     - +1.148
      - 12
-     - 2.10
-     - 411
-     - port budget 4.20, capture clock 0.27 early
-   * - func setup slow
-     - ``ch3_tvalid``
-     - ``g_channel[3].u_syndrome.byte_count[11]/D``
-     - +1.149
-     - 16
-     - 2.55
-     - 1785
-     - port budget 3.80, capture clock 0.22 early
+     - 2.51
+     - 1492
+     - port budget 3.80, capture clock 0.23 early
    * - func setup slow
      - ``rel_tready``
-     - ``u_release.rel_tdata[6]/D``
-     - +1.149
-     - 10
+     - ``u_release.rel_tdata[47]/D``
+     - +1.151
+     - 13
+     - 2.08
+     - 432
+     - port budget 4.20, capture clock 0.26 early
+   * - func setup slow
+     - ``rel_tready``
+     - ``u_release.rel_tdata[15]/D``
+     - +1.160
+     - 13
      - 2.07
-     - 341
-     - port budget 4.20, capture clock 0.29 early
+     - 369
+     - port budget 4.20, capture clock 0.27 early
    * - func hold fast
-     - ``scan_in[3]``
-     - ``u_release.skid_data[47]/SCD``
-     - +0.093
+     - ``scan_in[7]``
+     - ``u_regs.corrected[122]/SCD``
+     - +0.076
      - 1
-     - 0.13
-     - 1569
+     - 0.08
+     - 440
+     - port minimum delay 0
+   * - func hold fast
+     - ``scan_in[2]``
+     - ``g_channel[2].u_buffer.rd_data[62]/SCD``
+     - +0.109
+     - 2
+     - 0.18
+     - 1223
      - capture clock 0.11 late
    * - func hold fast
-     - ``scan_in[0]``
-     - ``g_channel[2].u_buffer.rd_data[0]/SCD``
-     - +0.102
-     - 2
-     - 0.16
-     - 481
-     - capture clock 0.10 late
-   * - func hold fast
-     - ``ch0_tdata[1]``
-     - ``g_channel[0].u_syndrome.in_data[1]/D``
-     - +0.105
+     - ``ch1_tdata[2]``
+     - ``g_channel[1].u_syndrome.in_data[2]/D``
+     - +0.111
      - 3
      - 0.16
-     - 847
-     - capture clock 0.10 late
+     - 916
+     - capture clock 0.09 late
    * - shift hold fast
-     - ``scan_in[3]``
-     - ``u_release.skid_data[47]/SCD``
-     - +0.093
+     - ``scan_in[7]``
+     - ``u_regs.corrected[122]/SCD``
+     - +0.076
      - 1
-     - 0.13
-     - 1569
+     - 0.08
+     - 440
+     - port minimum delay 0
+   * - shift hold fast
+     - ``scan_in[2]``
+     - ``g_channel[2].u_buffer.rd_data[62]/SCD``
+     - +0.109
+     - 2
+     - 0.18
+     - 1223
      - capture clock 0.11 late
    * - shift hold fast
-     - ``scan_in[0]``
-     - ``g_channel[2].u_buffer.rd_data[0]/SCD``
-     - +0.102
-     - 2
-     - 0.16
-     - 481
-     - capture clock 0.10 late
-   * - shift hold fast
-     - ``ch0_tdata[1]``
-     - ``g_channel[0].u_syndrome.in_data[1]/D``
-     - +0.105
+     - ``ch1_tdata[2]``
+     - ``g_channel[1].u_syndrome.in_data[2]/D``
+     - +0.111
      - 3
      - 0.16
-     - 847
-     - capture clock 0.10 late
+     - 916
+     - capture clock 0.09 late
    * - capture hold fast
-     - ``scan_in[3]``
-     - ``u_release.skid_data[47]/SCD``
-     - +0.093
+     - ``scan_in[7]``
+     - ``u_regs.corrected[122]/SCD``
+     - +0.076
      - 1
-     - 0.13
-     - 1569
+     - 0.08
+     - 440
+     - port minimum delay 0
+   * - capture hold fast
+     - ``scan_in[2]``
+     - ``g_channel[2].u_buffer.rd_data[62]/SCD``
+     - +0.109
+     - 2
+     - 0.18
+     - 1223
      - capture clock 0.11 late
    * - capture hold fast
-     - ``scan_in[0]``
-     - ``g_channel[2].u_buffer.rd_data[0]/SCD``
-     - +0.102
-     - 2
-     - 0.16
-     - 481
-     - capture clock 0.10 late
-   * - capture hold fast
-     - ``ch0_tdata[1]``
-     - ``g_channel[0].u_syndrome.in_data[1]/D``
-     - +0.105
+     - ``ch1_tdata[2]``
+     - ``g_channel[1].u_syndrome.in_data[2]/D``
+     - +0.111
      - 3
      - 0.16
-     - 847
-     - capture clock 0.10 late
+     - 916
+     - capture clock 0.09 late
 
 .. list-table:: Register to register
    :header-rows: 1
@@ -186,100 +190,100 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``u_correct.write_pending``
-     - ``u_release.rel_req[2]/D``
-     - +0.993
-     - 26
-     - 6.61
-     - 3195
-     - logic depth, capture clock 0.23 early
+     - ``u_release.read_pointer[2]``
+     - ``u_release.rel_tdata[43]/D``
+     - +1.195
+     - 11
+     - 6.38
+     - 2119
+     - logic depth, capture clock 0.24 early
    * - func setup slow
-     - ``u_solver.state[0][0]``
-     - ``u_solver.g_context[0].sigma[15][2]/D``
-     - +1.059
-     - 23
-     - 6.43
-     - 1589
-     - logic depth
+     - ``u_chien.coef[12][10]``
+     - ``u_chien.column[4][14]/D``
+     - +1.308
+     - 9
+     - 6.35
+     - 670
+     - logic depth, capture clock 0.22 early
    * - func setup slow
-     - ``u_correct.write_pending``
-     - ``u_release.rel_req[3]/D``
-     - +1.119
-     - 24
-     - 6.44
-     - 2354
-     - logic depth, capture clock 0.20 early
+     - ``u_release.read_pointer[2]``
+     - ``u_release.rel_tdata[57]/D``
+     - +1.347
+     - 11
+     - 6.18
+     - 1757
+     - logic depth, capture clock 0.24 early
    * - func hold fast
-     - ``u_chien.stage_half``
-     - ``u_chien.list_degree[1][3]/SCD``
-     - +0.074
+     - ``u_release.g_entry[3].entry[53]``
+     - ``u_release.skid_data[50]/SCD``
+     - +0.086
      - 0
-     - 0.15
-     - 36
-     - capture clock 0.18 late
+     - 0.14
+     - 45
+     - capture clock 0.14 late
    * - func hold fast
-     - ``u_solver.g_context[0].window[8][3]``
-     - ``u_solver.g_context[1].window[16][4]/SCD``
-     - +0.079
+     - ``u_release.g_entry[4].entry[21]``
+     - ``u_release.g_entry[2].entry[21]/SCD``
+     - +0.086
      - 0
-     - 0.13
-     - 12
+     - 0.14
+     - 31
      - capture clock 0.15 late
    * - func hold fast
-     - ``u_solver.g_context[1].previous[7][4]``
-     - ``u_solver.g_context[1].window[2][13]/SCD``
-     - +0.081
+     - ``u_solver.g_context[1].previous[12][6]``
+     - ``u_solver.g_context[0].previous[15][6]/SCD``
+     - +0.087
      - 0
      - 0.13
-     - 3
+     - 16
      - capture clock 0.15 late
    * - shift hold fast
-     - ``u_chien.stage_half``
-     - ``u_chien.list_degree[1][3]/SCD``
-     - +0.074
+     - ``u_release.g_entry[3].entry[53]``
+     - ``u_release.skid_data[50]/SCD``
+     - +0.086
      - 0
-     - 0.15
-     - 36
-     - capture clock 0.18 late
+     - 0.14
+     - 45
+     - capture clock 0.14 late
    * - shift hold fast
-     - ``u_solver.g_context[0].window[8][3]``
-     - ``u_solver.g_context[1].window[16][4]/SCD``
-     - +0.079
+     - ``u_release.g_entry[4].entry[21]``
+     - ``u_release.g_entry[2].entry[21]/SCD``
+     - +0.086
      - 0
-     - 0.13
-     - 12
+     - 0.14
+     - 31
      - capture clock 0.15 late
    * - shift hold fast
-     - ``u_solver.g_context[1].previous[7][4]``
-     - ``u_solver.g_context[1].window[2][13]/SCD``
-     - +0.081
+     - ``u_solver.g_context[1].previous[12][6]``
+     - ``u_solver.g_context[0].previous[15][6]/SCD``
+     - +0.087
      - 0
      - 0.13
-     - 3
+     - 16
      - capture clock 0.15 late
    * - capture hold fast
-     - ``u_chien.stage_half``
-     - ``u_chien.list_degree[1][3]/SCD``
-     - +0.074
+     - ``u_release.g_entry[3].entry[53]``
+     - ``u_release.skid_data[50]/SCD``
+     - +0.086
      - 0
-     - 0.15
-     - 36
-     - capture clock 0.18 late
+     - 0.14
+     - 45
+     - capture clock 0.14 late
    * - capture hold fast
-     - ``u_solver.g_context[0].window[8][3]``
-     - ``u_solver.g_context[1].window[16][4]/SCD``
-     - +0.079
+     - ``u_release.g_entry[4].entry[21]``
+     - ``u_release.g_entry[2].entry[21]/SCD``
+     - +0.086
      - 0
-     - 0.13
-     - 12
+     - 0.14
+     - 31
      - capture clock 0.15 late
    * - capture hold fast
-     - ``u_solver.g_context[1].previous[7][4]``
-     - ``u_solver.g_context[1].window[2][13]/SCD``
-     - +0.081
+     - ``u_solver.g_context[1].previous[12][6]``
+     - ``u_solver.g_context[0].previous[15][6]/SCD``
+     - +0.087
      - 0
      - 0.13
-     - 3
+     - 16
      - capture clock 0.15 late
 
 .. list-table:: Register to output
@@ -294,100 +298,100 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``g_channel[3].u_buffer.rd_data[37]``
-     - ``scan_out[5]``
-     - +2.376
-     - 2
-     - 2.37
-     - 2196
-     - port budget 3.33
-   * - func setup slow
-     - ``g_channel[2].u_buffer.rd_data[61]``
-     - ``scan_out[1]``
-     - +2.388
-     - 2
-     - 2.29
-     - 1253
+     - ``g_channel[3].u_buffer.rd_data[62]``
+     - ``scan_out[6]``
+     - +2.521
+     - 3
+     - 2.19
+     - 2496
      - port budget 3.33
    * - func setup slow
      - ``g_channel[1].u_buffer.rd_data[20]``
      - ``scan_out[4]``
-     - +2.471
-     - 2
-     - 2.32
-     - 2624
+     - +2.536
+     - 3
+     - 2.25
+     - 2361
      - port budget 3.33
+   * - func setup slow
+     - ``g_channel[1].u_syndrome.s_tready``
+     - ``ch1_tready``
+     - +2.560
+     - 3
+     - 1.66
+     - 1139
+     - port budget 3.80
    * - func hold fast
-     - ``u_release.count[2]``
-     - ``sts_tdata[2]``
-     - +0.148
+     - ``u_regs.hrdata[23]``
+     - ``ahb_hrdata[23]``
+     - +0.154
+     - 1
+     - 0.22
+     - 296
+     - short path
+   * - func hold fast
+     - ``u_regs.hrdata[1]``
+     - ``ahb_hrdata[1]``
+     - +0.160
      - 1
      - 0.23
-     - 25
+     - 277
      - short path
    * - func hold fast
-     - ``u_release.count[4]``
-     - ``sts_tdata[4]``
-     - +0.151
-     - 1
-     - 0.24
-     - 33
-     - short path
-   * - func hold fast
-     - ``u_release.count[3]``
-     - ``sts_tdata[3]``
-     - +0.153
-     - 1
-     - 0.24
-     - 29
-     - short path
-   * - shift hold fast
-     - ``u_release.count[2]``
-     - ``sts_tdata[2]``
-     - +0.148
+     - ``u_release.channel[0]``
+     - ``sts_tdata[8]``
+     - +0.162
      - 1
      - 0.23
-     - 25
+     - 47
      - short path
    * - shift hold fast
-     - ``u_release.count[4]``
-     - ``sts_tdata[4]``
-     - +0.151
+     - ``u_regs.hrdata[23]``
+     - ``ahb_hrdata[23]``
+     - +0.154
      - 1
-     - 0.24
-     - 33
+     - 0.22
+     - 296
      - short path
    * - shift hold fast
-     - ``u_release.count[3]``
-     - ``sts_tdata[3]``
-     - +0.153
-     - 1
-     - 0.24
-     - 29
-     - short path
-   * - capture hold fast
-     - ``u_release.count[2]``
-     - ``sts_tdata[2]``
-     - +0.148
+     - ``u_regs.hrdata[1]``
+     - ``ahb_hrdata[1]``
+     - +0.160
      - 1
      - 0.23
-     - 25
+     - 277
+     - short path
+   * - shift hold fast
+     - ``u_release.channel[0]``
+     - ``sts_tdata[8]``
+     - +0.162
+     - 1
+     - 0.23
+     - 47
      - short path
    * - capture hold fast
-     - ``u_release.count[4]``
-     - ``sts_tdata[4]``
-     - +0.151
+     - ``u_regs.hrdata[23]``
+     - ``ahb_hrdata[23]``
+     - +0.154
      - 1
-     - 0.24
-     - 33
+     - 0.22
+     - 296
      - short path
    * - capture hold fast
-     - ``u_release.count[3]``
-     - ``sts_tdata[3]``
-     - +0.153
+     - ``u_regs.hrdata[1]``
+     - ``ahb_hrdata[1]``
+     - +0.160
      - 1
-     - 0.24
-     - 29
+     - 0.23
+     - 277
+     - short path
+   * - capture hold fast
+     - ``u_release.channel[0]``
+     - ``sts_tdata[8]``
+     - +0.162
+     - 1
+     - 0.23
+     - 47
      - short path
 
 .. list-table:: Into the SRAMs
@@ -402,52 +406,52 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``g_channel[0].u_buffer.memory_enable``
-     - ``g_channel[0].u_buffer.u_sram.u_macro/A_MEN``
-     - +4.100
-     - 2
-     - 2.15
-     - 818
-     - capture clock 1.53 early
-   * - func setup slow
      - ``g_channel[2].u_buffer.memory_enable``
      - ``g_channel[2].u_buffer.u_sram.u_macro/A_MEN``
-     - +4.411
+     - +4.271
      - 2
-     - 1.79
-     - 348
-     - capture clock 1.51 early
+     - 1.96
+     - 412
+     - capture clock 1.48 early
+   * - func setup slow
+     - ``g_channel[0].u_buffer.memory_enable``
+     - ``g_channel[0].u_buffer.u_sram.u_macro/A_MEN``
+     - +4.418
+     - 2
+     - 1.90
+     - 581
+     - capture clock 1.43 early
    * - func setup slow
      - ``g_channel[3].u_buffer.memory_enable``
      - ``g_channel[3].u_buffer.u_sram.u_macro/A_MEN``
-     - +4.656
-     - 2
-     - 1.63
-     - 447
-     - capture clock 1.47 early
+     - +5.111
+     - 3
+     - 1.02
+     - 1146
+     - capture clock 1.53 early
    * - func hold fast
-     - ``g_channel[0].u_buffer.memory_din[9]``
-     - ``g_channel[0].u_buffer.u_sram.u_macro/A_DIN[9]``
-     - +0.209
+     - ``g_channel[0].u_buffer.memory_din[12]``
+     - ``g_channel[0].u_buffer.u_sram.u_macro/A_DIN[12]``
+     - +0.195
      - 0
      - 0.16
      - 80
      - SRAM hold time 0.37
    * - func hold fast
-     - ``g_channel[0].u_buffer.memory_din[2]``
-     - ``g_channel[0].u_buffer.u_sram.u_macro/A_DIN[2]``
-     - +0.209
+     - ``g_channel[0].u_buffer.memory_din[1]``
+     - ``g_channel[0].u_buffer.u_sram.u_macro/A_DIN[1]``
+     - +0.210
      - 0
      - 0.16
-     - 110
-     - SRAM hold time 0.37
+     - 78
+     - SRAM hold time 0.36
    * - func hold fast
-     - ``g_channel[0].u_buffer.memory_din[7]``
-     - ``g_channel[0].u_buffer.u_sram.u_macro/A_DIN[7]``
-     - +0.214
+     - ``g_channel[1].u_buffer.memory_din[45]``
+     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DIN[45]``
+     - +0.222
      - 0
      - 0.16
-     - 103
+     - 102
      - SRAM hold time 0.37
 
 .. list-table:: Out of the SRAMs
@@ -462,101 +466,101 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[16]``
-     - ``g_channel[1].u_buffer.rd_data[16]/D``
-     - +2.114
-     - 0
-     - 6.80
-     - 61
-     - SRAM clock to output 6.80
-   * - func setup slow
-     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[59]``
-     - ``g_channel[1].u_buffer.rd_data[59]/D``
-     - +2.115
+     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[57]``
+     - ``g_channel[1].u_buffer.rd_data[57]/D``
+     - +2.080
      - 0
      - 6.79
-     - 57
+     - 54
      - SRAM clock to output 6.79
    * - func setup slow
-     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[50]``
-     - ``g_channel[1].u_buffer.rd_data[50]/D``
-     - +2.115
+     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[46]``
+     - ``g_channel[1].u_buffer.rd_data[46]/D``
+     - +2.080
      - 0
-     - 6.80
+     - 6.79
      - 53
-     - SRAM clock to output 6.80
+     - SRAM clock to output 6.79
+   * - func setup slow
+     - ``g_channel[1].u_buffer.u_sram.u_macro/A_DOUT[63]``
+     - ``g_channel[1].u_buffer.rd_data[63]/D``
+     - +2.081
+     - 0
+     - 6.79
+     - 50
+     - SRAM clock to output 6.79
    * - func hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[48]``
-     - ``g_channel[2].u_buffer.rd_data[48]/D``
-     - +1.642
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[33]``
+     - ``g_channel[3].u_buffer.rd_data[33]/D``
+     - +1.658
      - 0
      - 2.21
-     - 48
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - func hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[53]``
-     - ``g_channel[2].u_buffer.rd_data[53]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[37]``
+     - ``g_channel[3].u_buffer.rd_data[37]/D``
+     - +1.659
      - 0
      - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - func hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[57]``
-     - ``g_channel[2].u_buffer.rd_data[57]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[34]``
+     - ``g_channel[3].u_buffer.rd_data[34]/D``
+     - +1.659
      - 0
-     - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 2.22
+     - 54
+     - capture clock 0.63 late
    * - shift hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[48]``
-     - ``g_channel[2].u_buffer.rd_data[48]/D``
-     - +1.642
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[33]``
+     - ``g_channel[3].u_buffer.rd_data[33]/D``
+     - +1.658
      - 0
      - 2.21
-     - 48
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - shift hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[53]``
-     - ``g_channel[2].u_buffer.rd_data[53]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[37]``
+     - ``g_channel[3].u_buffer.rd_data[37]/D``
+     - +1.659
      - 0
      - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - shift hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[57]``
-     - ``g_channel[2].u_buffer.rd_data[57]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[34]``
+     - ``g_channel[3].u_buffer.rd_data[34]/D``
+     - +1.659
      - 0
-     - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 2.22
+     - 54
+     - capture clock 0.63 late
    * - capture hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[48]``
-     - ``g_channel[2].u_buffer.rd_data[48]/D``
-     - +1.642
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[33]``
+     - ``g_channel[3].u_buffer.rd_data[33]/D``
+     - +1.658
      - 0
      - 2.21
-     - 48
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - capture hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[53]``
-     - ``g_channel[2].u_buffer.rd_data[53]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[37]``
+     - ``g_channel[3].u_buffer.rd_data[37]/D``
+     - +1.659
      - 0
      - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 49
+     - capture clock 0.63 late
    * - capture hold fast
-     - ``g_channel[2].u_buffer.u_sram.u_macro/A_DOUT[57]``
-     - ``g_channel[2].u_buffer.rd_data[57]/D``
-     - +1.643
+     - ``g_channel[3].u_buffer.u_sram.u_macro/A_DOUT[34]``
+     - ``g_channel[3].u_buffer.rd_data[34]/D``
+     - +1.659
      - 0
-     - 2.21
-     - 46
-     - capture clock 0.64 late
+     - 2.22
+     - 54
+     - capture clock 0.63 late
 
 .. list-table:: Clock-gate enables
    :header-rows: 1
@@ -570,100 +574,100 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Span (um)
      - Limit
    * - func setup slow
-     - ``ch2_tvalid``
-     - ``g_channel[2].u_syndrome.u_unit_gate.u_cell/GATE``
-     - +0.800
-     - 15
-     - 2.16
-     - 2343
-     - port budget 3.80, gate cluster clocked 1.07 ahead
-   * - func setup slow
-     - ``ch1_tvalid``
+     - ``ch1_tlast``
      - ``g_channel[1].u_syndrome.u_unit_gate.u_cell/GATE``
-     - +0.874
-     - 13
-     - 1.99
-     - 1931
-     - port budget 3.80, gate cluster clocked 1.18 ahead
+     - +1.007
+     - 10
+     - 1.83
+     - 891
+     - port budget 3.80, gate cluster clocked 1.24 ahead
    * - func setup slow
-     - ``ch3_tvalid``
+     - ``ch0_tvalid``
+     - ``g_channel[0].u_syndrome.u_unit_gate.u_cell/GATE``
+     - +1.057
+     - 13
+     - 1.90
+     - 864
+     - port budget 3.80, gate cluster clocked 1.13 ahead
+   * - func setup slow
+     - ``ch3_tlast``
      - ``g_channel[3].u_syndrome.u_unit_gate.u_cell/GATE``
-     - +0.959
-     - 11
-     - 1.82
-     - 2540
-     - port budget 3.80, gate cluster clocked 1.29 ahead
+     - +1.284
+     - 10
+     - 1.69
+     - 837
+     - port budget 3.80, gate cluster clocked 1.11 ahead
    * - func hold fast
      - ``u_regs.busy``
      - ``u_regs.u_unit_gate.u_cell/GATE``
-     - +0.306
+     - +0.294
      - 1
      - 0.18
-     - 66
+     - 44
      - short path
    * - func hold fast
      - ``ahb_hwrite``
      - ``u_regs.u_read_gate.u_cell/GATE``
-     - +0.361
+     - +0.337
      - 3
      - 0.20
-     - 501
+     - 475
      - port minimum delay 0
    * - func hold fast
      - ``u_release.active``
      - ``u_release.u_data_gate.u_cell/GATE``
-     - +0.477
-     - 0
-     - 0.15
-     - 59
+     - +0.469
+     - 1
+     - 0.18
+     - 81
      - short path
    * - shift hold fast
      - ``u_regs.busy``
      - ``u_regs.u_unit_gate.u_cell/GATE``
-     - +0.306
+     - +0.294
      - 1
      - 0.18
-     - 66
+     - 44
      - short path
    * - shift hold fast
      - ``ahb_hwrite``
      - ``u_regs.u_read_gate.u_cell/GATE``
-     - +0.361
+     - +0.337
      - 3
      - 0.20
-     - 501
+     - 475
      - port minimum delay 0
    * - shift hold fast
      - ``u_release.active``
      - ``u_release.u_data_gate.u_cell/GATE``
-     - +0.477
-     - 0
-     - 0.15
-     - 59
+     - +0.469
+     - 1
+     - 0.18
+     - 81
      - short path
    * - capture hold fast
      - ``u_regs.busy``
      - ``u_regs.u_unit_gate.u_cell/GATE``
-     - +0.306
+     - +0.294
      - 1
      - 0.18
-     - 66
+     - 44
      - short path
    * - capture hold fast
      - ``ahb_hwrite``
      - ``u_regs.u_read_gate.u_cell/GATE``
-     - +0.361
+     - +0.337
      - 3
      - 0.20
-     - 501
+     - 475
      - port minimum delay 0
    * - capture hold fast
      - ``u_release.active``
      - ``u_release.u_data_gate.u_cell/GATE``
-     - +0.477
-     - 0
-     - 0.15
-     - 59
+     - +0.469
+     - 1
+     - 0.18
+     - 81
      - short path
 
 .. list-table:: Crossings
@@ -680,27 +684,27 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
    * - func setup slow
      - ``hresetn``
      - ``u_cdc_event.u_fabric_reset_sync.u_sync.meta/RESET_B``
-     - +5.833
-     - 5
-     - 1.24
-     - 506
+     - +5.973
+     - 6
+     - 1.19
+     - 447
      - port budget 7.50 of the 15.833 bound
    * - func setup slow
      - ``hresetn``
      - ``u_cdc_event.u_fabric_reset_sync.u_sync.q/RESET_B``
-     - +5.835
-     - 5
-     - 1.24
-     - 521
+     - +5.974
+     - 6
+     - 1.19
+     - 457
      - port budget 7.50 of the 15.833 bound
    * - func setup slow
      - ``u_cdc_event.hold_count[0]``
      - ``u_cdc_event.fab_evt_count[0]/D``
-     - +7.215
+     - +7.171
      - 2
-     - 0.77
-     - 101
-     - bound 8.333, data 0.77
+     - 0.84
+     - 94
+     - bound 8.333, data 0.84
 
 .. list-table:: Reset recovery and removal
    :header-rows: 1
@@ -715,49 +719,49 @@ hub and is clocked about 1.2 ns ahead of its registers, and register to register
      - Limit
    * - func setup slow
      - ``u_core_reset.u_sync.q``
-     - ``u_chien.coef[16][3]/RESET_B``
-     - +4.276
-     - 16
-     - 3.34
-     - 1938
-     - buffer chain over 1938 um, capture clock 0.25 early
-   * - func setup slow
-     - ``u_core_reset.u_sync.q``
-     - ``u_chien.column[3][8]/RESET_B``
+     - ``u_correct.cor_wdata[31]/RESET_B``
      - +4.293
      - 16
-     - 3.35
-     - 2090
-     - buffer chain over 2090 um, capture clock 0.23 early
+     - 3.42
+     - 1845
+     - buffer chain over 1845 um
    * - func setup slow
      - ``u_core_reset.u_sync.q``
-     - ``u_chien.column[3][6]/RESET_B``
-     - +4.293
+     - ``u_correct.cor_wdata[9]/RESET_B``
+     - +4.294
      - 16
-     - 3.35
-     - 2082
-     - buffer chain over 2082 um, capture clock 0.23 early
+     - 3.42
+     - 1867
+     - buffer chain over 1867 um
+   * - func setup slow
+     - ``u_core_reset.u_sync.q``
+     - ``u_correct.cor_wdata[5]/RESET_B``
+     - +4.294
+     - 16
+     - 3.42
+     - 1861
+     - buffer chain over 1861 um
    * - func hold fast
-     - ``hresetn``
-     - ``u_regs.hrdata[7]/RESET_B``
-     - +0.130
-     - 2
-     - 0.13
-     - 237
-     - port minimum delay 0
+     - ``u_cdc_config.u_core_reset_sync.u_sync.q``
+     - ``u_cdc_config.request/RESET_B``
+     - +0.245
+     - 1
+     - 0.23
+     - 49
+     - short path
    * - func hold fast
-     - ``hresetn``
-     - ``u_regs.hresp/RESET_B``
-     - +0.157
-     - 2
-     - 0.13
-     - 226
-     - port minimum delay 0
+     - ``u_cdc_config.u_core_reset_sync.u_sync.q``
+     - ``u_cdc_config.u_acknowledge_sync.meta/RESET_B``
+     - +0.246
+     - 1
+     - 0.23
+     - 79
+     - short path
    * - func hold fast
-     - ``hresetn``
-     - ``u_regs.phase_index[9]/RESET_B``
-     - +0.161
-     - 2
-     - 0.14
-     - 231
-     - port minimum delay 0
+     - ``u_cdc_config.u_core_reset_sync.u_sync.q``
+     - ``u_cdc_config.u_acknowledge_sync.q/RESET_B``
+     - +0.246
+     - 1
+     - 0.23
+     - 62
+     - short path

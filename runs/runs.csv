@@ -45,6 +45,11 @@ spares-build10,ff0d38098f9d,grt,0.510,0.000,0.100,6,,,rebuffer cells of the rese
 spares-T6,ff0d38098f9d,eco,1.235,0.000,0.084,0,0,,first routed build: no solver or correction fence; correction in the south-east; three wake terms over 1.2 mm
 spares-build26,ff0d38098f9d,eco,0.916,0.000,0.085,0,0,,correction fence 800 x 91 um; array 27 %; reserve 0.55/0.4; hub columns by SRAM side; input buffers of test_mode and hresetn sized up to 11.8 fF
 spares-build27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964930,input buffers held at their size; hand-off layout of release 2.1
-signoff-spares,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,whole sign-off --record of bch_decoder_spares; SIGNOFF PASS 31 with frozen against release 2.0; 47798 placed cells with 1152 spares and 5735 decap; 24.71 mW busy; idle 6.22 %
+signoff-spares-27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,whole sign-off --record of bch_decoder_spares; SIGNOFF PASS 31 with frozen against release 2.0; 47798 placed cells with 1152 spares and 5735 decap; 24.71 mW busy; idle 6.22 %
 release-2.1a,ff0d38098f9d,eco,,,,0,,,make signoff in a fresh clone of 81bc9fc: four layouts and 24 views byte for byte; stopped by the kernel for memory with four sign-offs at once (75 checks passed, none failed)
 release-2.1b,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,signoff --release of bch_decoder_spares in a fresh clone of e795e5b; SIGNOFF PASS 32 with record 30/30
+spares-build29,ff0d38098f9d,eco,0.813,0.000,0.084,0,0,,wake logic held beside the hub; repair hung it behind the units' buffer trees (channel wake paths 1522 to 2487 um)
+spares-build33,ff0d38098f9d,eco,0.957,0.000,0.078,0,0,,wake nets split at their drivers and held; Chien gate's path 2223 um through logic rewired by placement
+spares-build34,ff0d38098f9d,eco,1.072,0.000,0.048,0,0,,wake logic found again after placement; input buffers of tvalid and tlast moved to the hub (95.7 fF); whole sign-off stopped after 28 passing checks
+spares-build35,ff0d38098f9d,eco,1.008,0.000,0.076,0,0,965745,cones end at input port buffers; hand-off layout of release 2.1; channel wake paths 981 to 1063 um; idle 5.99 %
+signoff-spares,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,whole sign-off --record of bch_decoder_spares on build 35; SIGNOFF PASS 31 with frozen against release 2.0; 47180 placed cells with 1152 spares and 5680 decap; 25.18 mW busy; idle 6.00 %

@@ -126,3 +126,85 @@ The two guards of the flow were each seen to stop once: ``spare_cells.tcl`` with
 (100 groups, FLP 992 in the log as UKN-0992) and ``route_start.tcl`` with a target of 5,000 pF
 (4,000.7 pF inserted in the free sites, FLW-0951). The same trial showed that the spares'
 supply pins had not been joined to the grid, which the script now does.
+
+The wake logic at the hub (builds 28 to 35)
+-------------------------------------------
+
+Build 27 kept every wake source within 1.2 mm of its gate by straight distance, but its wake
+terms ran through logic at the far side of their units. The layout measures now also give each
+gate's longest wake path: the wire along the logic from a start outside the unit (a port or
+another unit's flop) to the gate's enable, pin to pin, summed over the stages, held to 1.2 mm
+for every channel. By that measure build 27's channels had 1,581, 2,545, 2,363 and 3,010 um, and
+release 2.0's 1,240, 1,451, 2,420 and 1,778 um. Builds 28 to 35 ran in a second checkout, one at a
+time with 7 threads, from build 27's floorplan.
+
+.. list-table:: Builds of the wake logic (routed figures; setup at the slow corner and hold at
+   the fast corner, at the sign-off's parasitics)
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Longest channel wake path (um)
+     - Setup / hold (ns)
+   * - 28
+     - the gates between a channel's ports and its syndrome unit gate held on the straight line
+       from the pins to the gate; judged at placement only
+     - 1,801 to 2,860 placed (from the register bank and the correction unit)
+     - not routed
+   * - 29
+     - every gate on a path from a start outside the unit to a hub gate's enable (185 gates)
+       held in a block north of its gate's hub column
+     - 1,058 placed; 1,522 to 2,487 routed
+     - +0.813 / +0.084
+   * - 30
+     - each net between that logic and its unit's loads split at its driver by a buffer
+     - 1,295 to 2,472
+     - +0.925 / +0.071
+   * - 31
+     - nets of the wake logic held as they are
+     - stopped: a net was held before the split buffer was joined to it (ODB-0373)
+     - none
+   * - 32
+     - held after the splits
+     - 1,006 to 1,082 (the Chien array's gate 2,211 from the solver)
+     - +0.873 / +0.082
+   * - 33
+     - a net that another cell drives split into two buffers, one for the wake logic and one
+       for the rest, and held at its driver
+     - 1,006 to 1,085 (the Chien array's gate 2,223)
+     - +0.957 / +0.078
+   * - 34
+     - the wake logic found again after global placement, and logic rewired into it (59 gates)
+       joined to it
+     - 982 to 1,083 (shared units 853)
+     - +1.072 / +0.048
+   * - 35
+     - a cone ends at an input port's buffer; nets with a port not held; split buffers at the
+       driver's pin (hand-off layout)
+     - 981 to 1,063 (shared units 848)
+     - +1.008 / +0.076
+
+In builds 29 and 30 the placed wake paths were short, but repair built one buffer tree for each
+net that fed both the wake logic and its unit, and hung the wake logic at the far end: the byte
+transfer of syndrome unit 1 left the hub, ran 650 um east to the unit through four buffers, and
+came back to the hub's gates (2,487 um from ``ch1_tvalid``). In build 30 timing repair also
+rebuffered the nets that the split buffers had just separated. Holding every net that the wake
+logic drives, and from build 33 the short net at each other driver with its two buffers, leaves
+repair only the buffers' sizes there. The Chien array's path in builds 32 and 33 ran from the
+solver's ``queue_read`` through the locator queues in the south-east corner and back, through
+an inverter that timing-driven global placement had put in the wake logic's place
+(``wake_nets.tcl`` now finds the wake logic again after global placement).
+
+Build 34 met every measure, but its second query had taken the input buffers of the channels'
+``tvalid`` and ``tlast`` for wake logic and moved them from their pins to the hub, so the port
+nets ran 680 um unbuffered and ``ch1_tvalid`` had 95.7 fF of input capacitance in the views
+(bound 10 fF). A whole sign-off of build 34 was stopped after 28 checks, all passing, since
+none of them bounds an input's capacitance. From build 35 a cone ends at an input port's buffer,
+as it ends at a flop.
+
+Build 35 routed with no violation from the router and no overflow (setup +0.79 ns after the
+tree). It holds 236 gates of wake logic at the hub (185 held from the start and 51 joined after
+global placement), 382 split buffers and 342 held nets, 5,680 decap cells (200.0 pF by the
+estimate) and the same 1,152 spare cells. Its largest input is 9.4 fF (``scan_en`` and
+``test_mode``). Its free clock tree has 115 cells (build 27: 112). Idle power, the timed wake
+paths and the sign-off are in ``runs/signoff-spares.rst`` and ``runs/paths-spares.rst``.
