@@ -118,7 +118,7 @@ signoff:
 
 signoff-release-1.0:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bch_decoder
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -j1 $(OWN_CHECKS)
 
 signoff-release-1.1:
 	$(MAKE) --no-print-directory eco1-signoff

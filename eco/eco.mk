@@ -143,7 +143,7 @@ eco1-lint: $(ECO1_SOURCE_STAMP)
 	$(call lint_run,$(LINT_BUILD)/eco1/files.f)
 
 eco1-own-checks: $(ECO1_VIEWS_STAMP)
-	$(MAKE) --no-print-directory $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory -j1 $(ECO1_OWN_CHECKS) $(ECO1_CHECK_VARS)
 
 # The ECO's whole sign-off, then the own checks on its layout
 eco1-signoff: $(ECO1_VIEWS_STAMP)

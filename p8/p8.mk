@@ -185,7 +185,7 @@ p8-lint: $(P8_SOURCE_STAMP)
 	$(call lint_run,$(LINT_BUILD)/p8/files.f)
 
 p8-own-checks: p8-views
-	$(MAKE) --no-print-directory $(P8_OWN_CHECKS) $(P8_CHECK_VARS)
+	$(MAKE) --no-print-directory -j1 $(P8_OWN_CHECKS) $(P8_CHECK_VARS)
 
 # Release 2.0's whole sign-off, then the own checks on its layout
 p8-signoff: p8-views

@@ -141,7 +141,7 @@ SPARES_OWN_CHECKS = p8-lint lint-bad scan-shift scan-shift-broken xcheck xcheck-
 
 .PHONY: spares-own-checks spares-signoff
 spares-own-checks: spares-views
-	$(MAKE) --no-print-directory $(SPARES_OWN_CHECKS) $(SPARES_CHECK_VARS)
+	$(MAKE) --no-print-directory -j1 $(SPARES_OWN_CHECKS) $(SPARES_CHECK_VARS)
 
 # Release 2.1's whole sign-off, then the own checks on its layout
 spares-signoff: spares-views
