@@ -4,16 +4,17 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``bch_decoder`` is commit ``e795e5b``. It is release 2.0's design, with the RTL
+Release 2.1 of ``bch_decoder`` is commit ``387c7a6``. It is release 2.0's design, with the RTL
 frozen at ``e627a8c``, its outline and its pins, laid out again for tape-out by ``make
 spares-views`` from release 2.0's synthesized netlist, and signed off by
 ``signoff/bch_decoder_spares.toml``, which includes release 2.0's locked limits and holds the
 ports, pin shapes, pin order and outline to release 2.0's routed layout. A fresh clone of it
-with an empty build folder passed ``signoff run signoff/bch_decoder_spares.toml --release``.
-A fresh clone of ``81bc9fc`` rebuilt the layouts and views of all four releases byte for byte,
-but its ``make signoff`` was stopped by the kernel for memory while four sign-offs ran at once,
-and the target has not run to its end since it was changed to three at a time
-(``runs/release-2.1.rst``). Releases 1.0, 1.1 and 2.0 stay as they were released.
+with an empty build folder passed ``signoff run signoff/bch_decoder_spares.toml --release``, and
+in ``make signoff`` it rebuilt all four releases byte for byte and passed all four sign-offs. That
+run ended with an error in release 1.1's own checks, on a race between two of their targets
+under ``make -j 3``, which ``b4cdf50`` removes. Those own checks then passed in the same clone,
+but no whole ``make signoff`` has run since (``runs/release-2.1.rst``). Releases 1.0, 1.1 and 2.0
+stay as they were released.
 
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -21,22 +22,24 @@ What changed from release 2.0
 - 64 groups of spare cells for metal-only changes sit on a 200 um grid over the standard-cell
   area, each with two inverters, two NAND and two NOR gates, an XOR, an XNOR, an AND-OR-invert,
   a multiplexer, a buffer and two scan flops, with their own ties (1,152 cells, 17,300 um2).
-  The farthest logic cell is 213 um from a group. The flops are clocked by the nearest ``clk``
+  The farthest logic cell is 212 um from a group. The flops are clocked by the nearest ``clk``
   unit gate and held off the scan chains. A metal-only trial put one spare buffer into a live
-  net on a copy of the routed database, and the frozen check with the base layers kept passed
-  (``runs/spares-trial.rst``). The specification gives the rules for using them.
-- 5,735 decap cells, about 200 pF by an estimate from their gate area, are inserted after global
+  net on a copy of the routed database, and the frozen check with the base layers and the top
+  metals kept passed (``runs/spares-trial.rst``). The specification gives the rules for using
+  them.
+- 5,680 decap cells, about 200 pF by an estimate from their gate area, are inserted after global
   routing and ahead of detailed routing where the static drop is largest. DRC stays clean.
 - The syndrome units, the Chien array and the correction unit are fenced along the data flow
-  for the first placement, each SRAM's 64 read registers sit within 73 um of their pins, and the
-  76 output registers of the release and status streams within 71 um of theirs. Reads out of
-  the SRAMs gained 0.89 ns (+2.114 ns).
-- Every ``clk`` clock gate sits at one hub between the solver and the array, so only 112 tree
-  cells run ahead of the gates (338 in release 2.0) and idle power is 6.22 % of busy (12.85 %).
-  The ``clk`` tree is about 0.3 ns shorter.
-- Setup slack is +0.800 ns at the slow corner (release 2.0: +1.078 ns), now on the wake term from
-  ``ch2_tvalid`` to the hub, and hold +0.075 ns. The block places 47,798 cells with the spares
-  (44,987), busy power is 24.71 mW (25.11 mW), and the static drop 0.068 % (0.041 %).
+  for the first placement, each SRAM's 64 read registers sit within 71 um of their pins, and the
+  76 output registers of the release and status streams within 67 um of theirs. Reads out of
+  the SRAMs gained 0.86 ns (+2.080 ns).
+- Every ``clk`` clock gate sits at one hub between the solver and the array, with the logic of
+  each wake term beside it, so only 115 tree cells run ahead of the gates (338 in release 2.0),
+  idle power is 6.00 % of busy (12.78 %) by the sign-off's power check, and no channel's wake
+  path is longer than 1,063 um. The ``clk`` tree is about 0.4 ns shorter.
+- Setup slack is +1.007 ns at the slow corner (release 2.0: +1.078 ns), on the wake term from
+  ``ch1_tlast`` to the hub, and hold +0.076 ns. The block places 47,180 cells with the spares
+  (44,987), busy power is 25.18 mW (25.11 mW), and the static drop 0.071 % (0.041 %).
 
 Views and build products of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -51,25 +54,25 @@ that ``make spares-views`` builds, and its LEF has release 2.0's pins.
    * - View or build product
      - SHA-256
    * - ``views/2.1/bch_decoder.lef``
-     - ``a735dc8702d2bcc6e4ca58bda47a879bb8ffa7a835def9f431af763c65405a15``
+     - ``258c972f7586f8b520d3ee8e054ab83ae74a83b6cf64de366b2374ea39522f6f``
    * - ``views/2.1/bch_decoder_slow.lib``
-     - ``48754aa0dc2b135fe514a81bb6d3ea89bee548c9060dab51f189a9ee5cf98117``
+     - ``98df4abddf9551fe8a7a6084fe48e2fda0b1fd892982162f9a6a9f738e5f57dd``
    * - ``views/2.1/bch_decoder_fast.lib``
-     - ``b0447400a7164b654afe610178752aa1a4595c6e767102b2fbee03893d3c5f2d``
+     - ``4d7305c6fcef37e6ff27e6c77a91a110afae69b9f97a87b9a278a8b4323969ac``
    * - ``views/2.1/bch_decoder_func.sdc``
-     - ``946658f8a5150b6f77544654cbdef648b53bb61794743d39d235ecd41b076c1b``
+     - ``a44d40913e6ce1cffa3339425e1f33881c14aca73cbc7006474dfb505a620ff7``
    * - ``views/2.1/bch_decoder_shift.sdc``
-     - ``49dbadb6d1fbddaadd0d3e8155d4a35dcc0f0e5c6f3fdf1ad3aa7d77c5180736``
+     - ``d57c2244ce66dbb5f4642aca6fd67f053b817a558378161e5c96415aa74e671c``
    * - ``views/2.1/bch_decoder_capture.sdc``
-     - ``4d7b0c053dfa2a6d92b64200d6b8d908e06617cfcc9c603513746bd2f14194a6``
+     - ``f333106795df3002d6509ebda1e470ef294ef69df648b569d0238424498feaf3``
    * - ``build/spares/flow/eco/bch_decoder.gds``, date records zeroed
-     - ``856a70a2c30f8ef7b04f4c9e274b9b69dbaf70da421355360042932b99ad9661``
+     - ``093ebca0a36689c9da0f1c4ae55527c2596f788d53cba2fe9742646e3ea02c79``
    * - ``build/spares/flow/views/bch_decoder.v``
-     - ``12fcd7cdbf3a5b407785e8227ae38d5345f30aeb27edcf96bdd8ee2755226a9a``
+     - ``1c0d87d1414b0a1215355a5ea58856b2927d2cdca0b8e98abe788d57d1754ac3``
    * - ``build/spares/flow/views/bch_decoder_slow.spef``, without ``*DATE``
-     - ``16216923e1b4e160d68d598aedf6e339edd0b068918610ccca716dfca08ebdee``
+     - ``1fcc04a67bb4da000e97f3888c72067fd3bfed949ad1ff2a7ebae5fc38e226a7``
    * - ``build/spares/flow/views/bch_decoder_fast.spef``, without ``*DATE``
-     - ``3fd6ff4173ef1dc14bd8ad07422ff36364d5697d3d4bdf9ceed9e1aa142cee8f``
+     - ``cc0f93a1235c3b4ab7663aaed8e551e0cd5a8095da7e18befe72adacd1c3a57b``
 
 ``make spares-release-sums`` gives the last four.
 
@@ -77,16 +80,14 @@ Runs of release 2.1
 ~~~~~~~~~~~~~~~~~~~
 
 - ``runs/spares-floorplan.rst``: the builds that decided the layout, failed ones too.
-- ``runs/spares-measures.rst``: registers at their pins, wake terms and buses of the placed and
-  routed layouts, against release 2.0's.
+- ``runs/spares-measures.rst``: registers at their pins, wake sources and wake paths, and buses of
+  the placed and routed layouts, against release 2.0's.
 - ``runs/paths-spares.rst``: the worst paths of each class at the sign-off corners.
 - ``runs/spares-trial.rst``: the metal-only trial of a spare cell.
 - ``runs/signoff-spares.rst``: the whole sign-off with ``--record`` and the own checks.
 - ``runs/release-2.1.rst``: ``make signoff`` and the ``--release`` run in a fresh clone.
 
-Open in release 2.1: the path of each channel's wake term from its ``tvalid`` pin runs 1.93 to
-2.54 mm through the syndrome unit's input logic (``signoff/pending``), the solver's locator
-queues place in the south-east corner, no whole ``make signoff`` is on record, and the items
+Open in release 2.1: the solver's locator queues place in the south-east corner, and the items
 that release 2.0 left open.
 
 Release 2.0

@@ -1,6 +1,94 @@
 Release 2.1: make signoff and the release run in fresh clones
 ==============================================================
 
+Build 35
+--------
+
+Commit ``387c7a6`` (release 2.1's hand-off layout, build 35, with its record) was cloned into a
+new folder with no ``build/`` folder, and ``make signoff`` ran there from 08:53 UTC. It built the
+four layouts one after the other (release 1.0 at 8 threads, ECO 1 on it, release 2.0 and
+release 2.1 at 7 threads) in 16 minutes. The clone built the same layouts as the working tree
+and the second checkout, byte for byte: the routed DEF of releases 2.0 and 2.1, and the 24
+committed views of the four releases, which each sign-off's rebuilt check compared. ``make
+release-sums``, ``p8-release-sums`` and ``spares-release-sums`` in the clone gave the sums that
+``doc/release.rst`` lists for releases 1.0, 2.0 and 2.1.
+
+The sign-offs then ran three at a time, 5 jobs each, each followed by its release's own checks.
+A 16 GB swap file was added to the machine once the first three were running, since four
+sign-offs at once had run it out of memory before. The most memory seen in use, sampled every 10
+to 15 minutes, was 38 of 47 GB during the DRC of the first three, and the swap file was unused at
+every sample.
+
+.. list-table:: make signoff in a fresh clone of ``387c7a6`` (08:53 to 11:29 UTC, 9,332 s)
+   :header-rows: 1
+
+   * - Release
+     - Sign-off
+     - DRC took
+     - Own checks
+   * - 1.0 (``bch_decoder``)
+     - SIGNOFF PASS, 31 passed
+     - 2,935 s
+     - passed, every bad input failing
+   * - 1.1 (``bch_decoder_eco1``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30
+     - 2,712 s
+     - stopped: ``idle-power-bad`` found no ``workload.log``
+   * - 2.0 (``bch_decoder_p8``)
+     - SIGNOFF PASS, 31 passed
+     - 2,721 s
+     - passed (idle 12.85 %), every bad input failing
+   * - 2.1 (``bch_decoder_spares``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30
+     - 2,806 s
+     - passed (idle 5.99 %), every bad input failing
+
+Every sign-off passed, and so did the own checks of releases 1.0, 2.0 and 2.1. The target still
+ended with an error, in release 1.1's own checks, which started last and alone. The sub-make of
+the own checks had inherited the job server of ``make -j 3``, so it ran its targets side by side,
+and ``idle-power-bad``, which reads the busy window from the log that ``idle-power`` writes, ran
+before that log existed:
+
+.. code-block:: text
+
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/power/eco1/workload.log'
+   make[4]: *** [scripts/checks.mk:35: idle-power-bad] Error 1
+   make: *** [Makefile:116: signoff] Error 2
+
+In the first three releases the same race had gone the right way. Since ``b4cdf50`` every
+release's own checks run one after another (``-j1``). With that, ``make -j 3 eco1-own-checks``
+ran in the same clone at ``b4cdf50`` from 11:38 and passed in 21 minutes (1,283 s), with every
+bad input failing (scan 8 of 8, idle power 9.74 %, 396 slacks in the model check, the
+equivalence proofs and the crossing checks). A whole ``make signoff`` at ``b4cdf50`` has not
+run, so no single run of the target has yet ended without an error.
+
+Continuous integration (``bash .ci/run``, 20 steps, release 2.1's flow through placement and
+its checks) ran beside it in another fresh clone of ``387c7a6`` with an empty ``HOME``: 20
+passed, 0 failed, in 18 minutes (1,098 s).
+
+After ``make signoff``, ``signoff run signoff/bch_decoder_spares.toml --release -j 7 --out
+build/signoff/release-2.1`` ran in the same clone from 10:42, beside release 1.1's sign-off, in
+18 minutes (1,051 s):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 213 s
+   PASS  coverage     3 of 3 items passed, 460 s
+   PASS  drc          3 of 3 items passed, 928 s
+   PASS  mutants      2 of 2 items passed, 1044 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS bch_decoder_spares: 32 passed; not applicable: levels, faults
+
+The release run applies the release bars. Its DRC left out the kit's extra rules, as the
+sign-off does for a release of over 10,000 cells, and its coverage and mutants count the
+design's own bench alone (99.4 % of lines, 28 of 30 and 18 of 20 mutants). Its record check
+compared the clone's figures with those that ``runs/signoff.csv`` holds for release 2.1, which
+the working checkout's ``--record`` run of build 35 wrote.
+
+Build 27
+--------
+
 Commit ``81bc9fc`` was cloned into a new folder with no ``build/`` folder, and ``make signoff``
 ran there from 04:09 UTC. It first built the four layouts one after the other (release 1.0 at
 8 threads, ECO 1 on it, release 2.0 and release 2.1 at 7 threads), in about 13 minutes. The
@@ -15,7 +103,7 @@ ran out (46 of 47 GB in use), and at 04:52 the kernel stopped release 2.1's sign
 ended the target with an error. Until then every check that had finished passed, 75 in all
 across the four runs, and none had failed. ``make signoff`` now runs three sign-offs at a time,
 5 jobs each (``e795e5b``). A whole ``make signoff`` of the four releases did not run again, so
-this release has no clean ``make signoff`` on record.
+build 27 has no clean ``make signoff`` on record.
 
 Commit ``e795e5b`` was then cloned into another new folder with no ``build/`` folder. ``make
 p8-views spares-views`` built releases 2.0 and 2.1 there (release 2.0's routed DEF is the

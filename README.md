@@ -14,17 +14,16 @@ The newest layout is release 2.1: release 2.0's design, with the same RTL (froze
 outline and pins, laid out again for tape-out (`doc/release.rst`). It holds 64 groups of spare
 cells for metal-only changes and 200 pF of decap (an estimate), places the syndrome units, the
 Chien array and the correction unit along the data flow with every SRAM read register and
-output register at its pin, and keeps every `clk` clock gate at one hub, so that idle power fell
-to 6.2 % of busy. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.rst`,
+output register at its pin, and keeps every `clk` clock gate at one hub with the logic of its
+wake term beside it, so that idle power is 6.0 % of busy and no channel's wake path is longer
+than 1,063 um. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.rst`,
 `signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
-order and outline to release 2.0's layout, and the project's own checks. One placement target
-is still open: a wake term's path from a channel pin runs up to 2.5 mm, against about 1.2 mm
-planned (below). A metal-only trial
-put a spare buffer into a live net and passed the frozen check with every cell in place
-(`runs/spares-trial.rst`). Release 2.1 is commit `e795e5b`, on which a fresh clone passed
-release 2.1's `--release` run. A fresh clone of `81bc9fc` rebuilt all four releases byte for
-byte, but its `make signoff` stopped when four sign-offs at once ran the machine out of memory,
-so no whole `make signoff` is on record for this release (`runs/release-2.1.rst`).
+order and outline to release 2.0's layout, and the project's own checks. A metal-only trial put
+a spare buffer into a live net and passed the frozen check with every cell in place
+(`runs/spares-trial.rst`). Release 2.1 is commit `387c7a6`. A fresh clone of it passed the `--release` run and, in
+`make signoff`, rebuilt all four releases byte for byte and passed all four sign-offs, but
+that run ended with an error in release 1.1's own checks, on a race of the make file that
+`b4cdf50` removes (`runs/release-2.1.rst`).
 
 Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
 sector every 2,078 cycles with all four channels streaming. Its RTL is release 1.1's with
@@ -39,9 +38,8 @@ a reset of either side, from the RTL of `93763de` with `eco/rtl.patch` (`36ffeaf
 ## Targets and results
 
 Release 2.1's figures come from the layout that `make spares-views` builds from release 2.0's
-netlist, its whole sign-off with `--record` (`signoff-spares`, working tree at `e795e5b`) and
-`make spares-own-checks` on the same layout (at `483d10a`, the floorplan check again at
-`81bc9fc`). Release 2.0's come from the layout that `make
+netlist (build 35), its whole sign-off with `--record` (`signoff-spares`, working tree at
+`6471748`) and `make spares-own-checks` on the same layout (at `6471748`). Release 2.0's come from the layout that `make
 p8-views` builds from the RTL of `e627a8c`, its whole sign-off with `--record` (`signoff-p8`,
 working tree at `611867f`) and `make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
 whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
@@ -51,31 +49,31 @@ have the throughput and latency limits of P = 8, releases 1.x those of P = 4.
 
 | Target (specification) | Limit | Release 2.1 | Release 2.0 | Release 1.1 | Release 1.0 | Runs (2.1; 2.0; 1.1; 1.0) and commits |
 |---|---|---|---|---|---|---|
-| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +0.800 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-spares`, `slack`, `e795e5b`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.075 ns | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-spares`, `slack`, `e795e5b`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, `e795e5b`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
-| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.130 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, `e795e5b`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
-| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, `e795e5b`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, `e795e5b`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, `e795e5b`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | release 2.0's pins and order (frozen) | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `signoff-spares`, `frozen`, `e795e5b`; `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | met | `signoff-spares`, `routing`, `e795e5b`; `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Static IR drop per rail | 2 % | 0.068 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-spares`, `ir`, `e795e5b`; `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Idle standard-cell power | at most 15 % of busy | own check 6.22 % (1.572 of 25.266 mW); sign-off's power check 6.22 % (1.537 of 24.713 mW) | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.1 layout, `signoff-spares`, `power`, `483d10a`; `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
-| Chien parallelism P | 8 (2.x); 4 to 16 (1.x) | 8 | 8 | 4 | 4 (set by the sizing rule) | `signoff-spares`, `goals`, `e795e5b`; `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
-| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.x), 4,178 (1.x) | 2,078 | 2,078 | 4,156 | 4,156 | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.x), 4,526 (1.x) | 2,339 | 2,339 | 4,417 | 4,417 | `signoff-spares`, `bench`, `e795e5b`; `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 9.3 fF; `clk` 26.0 fF, `hclk` 27.5 fF | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make spares-input-cap` on the 2.1 layout, `483d10a`; `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
-| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 47,798 standard cells with 1,152 spares (and 5,735 decap cells) | 44,987 standard cells | 42,870 | 42,872 | `signoff-spares`, `placement`, `e795e5b`; `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | the same | the same | `signoff-spares`, `drc`, `lvs`, `e795e5b`; `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
-| Testbench coverage and mutants | 90 %; 85 % and 70 % | the same as 2.0 | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-spares`, `coverage`, `mutants`, `e795e5b`; `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Core clock `clk`, slow corner (1.08 V, 125 C), 5 % OCV, 250 ps uncertainty | 8.333 ns | setup slack +1.007 ns | setup slack +1.078 ns | +1.212 ns | +1.212 ns | `signoff-spares`, `slack`, `6471748`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Hold at the fast corner, 50 ps uncertainty | slack >= 0 | +0.076 ns | +0.080 ns | +0.072 ns | +0.072 ns | `signoff-spares`, `slack`, `6471748`; `signoff-p8`, `slack`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, `6471748`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, `6471748`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
+| `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.245 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, `6471748`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
+| Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, `6471748`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, `6471748`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, `6471748`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Pin edges: streams north, release and status south, AHB, clocks, resets and scan west | as specified | release 2.0's pins and order (frozen) | met, in release 1.1's order on every edge | unchanged (frozen pins and order) | as specified | `signoff-spares`, `frozen`, `6471748`; `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `make check-floorplan`, `0152e2b` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal above Metal5 | met | met | met | met | `signoff-spares`, `routing`, `6471748`; `signoff-p8`, `routing`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Static IR drop per rail | 2 % | 0.071 % | 0.041 % (VDD), 0.037 % (VSS) | 0.037 % | 0.037 % | `signoff-spares`, `ir`, `6471748`; `signoff-p8`, `ir`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Idle standard-cell power | at most 15 % of busy | own check 5.99 % (1.543 of 25.766 mW); sign-off's power check 6.00 % (1.511 of 25.175 mW) | own check 12.85 % (3.297 of 25.661 mW); sign-off's power check 12.78 % (3.209 of 25.111 mW) | own check 9.74 % (1.591 of 16.333 mW); busy 15.94 mW | 9.8 % (1.563 of 15.939 mW) | `make idle-power` on the 2.1 layout, `signoff-spares`, `power`, `6471748`; `make idle-power` on the 2.0 layout, `signoff-p8`, `power`, `611867f`; `fdb6974`; `8cd22b8` |
+| Chien parallelism P | 8 (2.x); 4 to 16 (1.x) | 8 | 8 | 4 | 4 (set by the sizing rule) | `signoff-spares`, `goals`, `6471748`; `signoff-p8`, `goals`, `611867f`; `signoff-eco1`, `fdb6974`; `runs/sizing-p.rst`, `556847b` |
+| Throughput: cycles per corrected sector | 16624 / P + 22: 2,100 (2.x), 4,178 (1.x) | 2,078 | 2,078 | 4,156 | 4,156 | `signoff-spares`, `bench`, `6471748`; `signoff-p8`, `+test=workload`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Latency: last parity byte to first corrected beat | 16624 / P + 370: 2,448 (2.x), 4,526 (1.x) | 2,339 | 2,339 | 4,417 | 4,417 | `signoff-spares`, `bench`, `6471748`; `signoff-p8`, `+test=latency`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Input pin capacitance of the views (integration notes) | 10 fF; 30 fF for `clk`, `hclk` | 9.4 fF; `clk` 25.9 fF, `hclk` 26.1 fF | 8.8 fF; `clk` 25.6 fF, `hclk` 13.2 fF | no bound; up to 226 fF | the same as 1.1 | `make spares-input-cap` on the 2.1 layout, `6471748`; `make p8-input-cap` and `p8-input-cap-bad`, `611867f` |
+| Placed cells (estimate 30,000) | 60,000 (sign-off size) | 47,180 standard cells with 1,152 spares (and 5,680 decap cells) | 44,987 standard cells | 42,870 | 42,872 | `signoff-spares`, `placement`, `6471748`; `signoff-p8`, `placement`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| DRC and LVS with the kit's decks | no violation | 0 DRC markers; LVS clean | 0 DRC markers; LVS clean | the same | the same | `signoff-spares`, `drc`, `lvs`, `6471748`; `signoff-p8`, `drc`, `lvs`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
+| Testbench coverage and mutants | 90 %; 85 % and 70 % | the same as 2.0 | 99.4 % lines, 99.6 % branches; 28 of 30, 18 of 20 | the same as 2.0 | 99.4 %, 99.6 %; 27 of 30, 18 of 20 | `signoff-spares`, `coverage`, `mutants`, `6471748`; `signoff-p8`, `coverage`, `mutants`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | ECO 1 against release 1.0's layout (goals from the plan) | at most 40 added, 30 removed, 10 resized, 0 moved, 100 nets | - | - | 14 added, 16 removed, 0 resized, 0 moved, 56 nets rerouted | - | -; `signoff-eco1`, `frozen`, `goals`, `fdb6974` |
-| SRAM read registers next to their macros; reads (release 2.1) | within about 300 um; +1.70 ns or better | 73 um at most (means 52 to 54 um); reads +2.114 ns | up to 1,518 um; +1.222 ns | - | +1.70 ns | `make spares-measures`, `runs/paths-spares.rst`, `483d10a`; `layout-measures-bad`, `runs/paths-p8.rst`; -; `paths-01` |
-| Release and status output registers next to their pins (release 2.1) | next to their pins (150 um by the own check) | 40 um mean, 71 um at most | up to 1,105 um | - | - | `make spares-measures`, `483d10a`; `layout-measures-bad` |
-| Wake terms into the clock gates (release 2.1) | about 1.2 mm | not met: 1.17 mm at most from a wake source to its gate, but the path from a channel's `tvalid` runs 1.93 to 2.54 mm through the syndrome unit's input logic | 2.41 mm (channel 2's path) | - | - | `make spares-measures`, `runs/paths-spares.rst`, `483d10a`; `runs/paths-p8.rst` |
-| Clock tree cells ahead of the gates (release 2.1) | as few as the enables allow | 112 on `clk`, 20 on `hclk` | 338, 23 | 65, 19 | 65, 19 | `build/spares/flow/cts` clock report, `483d10a`; release 2.0's and 1.0's |
-| Spare cells and decap (release 2.1) | spares for a fix of a few gates and two flops anywhere; decap ahead of detailed routing | 64 groups on a 200 um grid, 1,152 cells; 5,735 decap cells, about 200 pF (estimate); metal-only trial passes the frozen check with base layers kept | none | none | none | `signoff-spares`, `runs/spares-floorplan.rst`, `runs/spares-trial.rst`, `483d10a` |
+| SRAM read registers next to their macros; reads (release 2.1) | within about 300 um; +1.70 ns or better | 71 um at most (means 52 to 54 um); reads +2.080 ns | up to 1,518 um; +1.222 ns | - | +1.70 ns | `make spares-measures`, `runs/paths-spares.rst`, `6471748`; `layout-measures-bad`, `runs/paths-p8.rst`; -; `paths-01` |
+| Release and status output registers next to their pins (release 2.1) | next to their pins (150 um by the own check) | 41 um mean, 67 um at most | up to 1,105 um | - | - | `make spares-measures`, `6471748`; `layout-measures-bad` |
+| Wake terms into the clock gates (release 2.1) | about 1.2 mm | met: longest wake path of a channel 981 to 1,063 um, every wake source within 998 um of its gate; timed paths from the pins 837 to 891 um | longest paths 1,240 to 2,420 um | - | - | `make spares-measures`, `runs/paths-spares.rst`, `6471748`; `runs/paths-p8.rst` |
+| Clock tree cells ahead of the gates (release 2.1) | as few as the enables allow | 115 on `clk`, 12 on `hclk` | 338, 23 | 65, 19 | 65, 19 | `build/spares/flow/cts` clock report, `6471748`; release 2.0's and 1.0's |
+| Spare cells and decap (release 2.1) | spares for a fix of a few gates and two flops anywhere; decap ahead of detailed routing | 64 groups on a 200 um grid, 1,152 cells; 5,680 decap cells, about 200 pF (estimate); metal-only trial passes the frozen check with base layers and top metals kept | none | none | none | `signoff-spares`, `runs/spares-floorplan.rst`, `runs/spares-trial.rst`, `6471748` |
 
 The sign-off timed each layout flat, since the block is one level. The hand-off views (the
 abstract LEF, the slow and fast Liberty models and the SDC of each mode) are committed in
@@ -87,15 +85,17 @@ ones. Release 2.1's LEF has release 2.0's pins.
 
 Closed with release 2.1: spare cells for metal-only changes (64 groups of 13 spares of the
 design's own types, on a 200 um grid) and decap inserted ahead of detailed routing, with DRC
-and LVS clean; every SRAM read register within 73 um of its pin and reads at +2.114 ns; the
-release and status output registers within 71 um of their pins; units placed along the data
-flow; every logic cell with its unit in the unit picture; and idle power at 6.22 % of busy by
-the own check and by the sign-off's power check, with 112 clock tree cells ahead of the gates
-against 338. A metal-only trial on a copy of the routed database used one spare and passed the
-frozen check with the base layers kept. The plan was reviewed by reading before the layout was
-judged (DR-26 to DR-35). Continuous integration runs the flow through placement and its checks
-on release 2.1, and `make signoff` builds and signs off all four releases, three sign-offs at a
-time.
+and LVS clean; every SRAM read register within 71 um of its pin and reads at +2.080 ns; the
+release and status output registers within 67 um of their pins; units placed along the data
+flow; every logic cell with its unit in the unit picture; the logic of every wake term beside
+its gate at the hub, so that each channel's longest wake path is 981 to 1,063 um (1.58 to
+3.01 mm in the first hand-off layout); and idle power at 6.0 % of busy by the own check and by
+the sign-off's power check, with 115 clock tree cells ahead of the gates against 338. A
+metal-only trial on a copy of the routed database used one spare and passed the frozen check
+with the base layers kept. The plan was reviewed by reading before the layout was judged
+(DR-26 to DR-35), and its wake-logic change afterwards (DR-36 to DR-43). Continuous integration
+runs the flow through placement and its checks on release 2.1, and `make signoff` builds and
+signs off all four releases, three sign-offs at a time.
 Closed with release 2.0: the planned Chien parallelism of 8 and its throughput (2,078 cycles
 per sector against 2,100) and latency (2,339 against 2,448), in a layout of its own, and the
 findings that release 1.0's floorplan left open (DR-20 to DR-25). Closed with release 1.1: the
@@ -106,18 +106,12 @@ the synchronizer MTBF. `tb/pending` is empty and absent.
 
 Open, each with its reason in the document named:
 
-- No whole `make signoff` of the four releases ran to its end in this session: in a fresh clone
-  it built every layout byte for byte and passed every check that had finished, until the
-  kernel stopped one of four concurrent sign-offs for memory. The target now runs three at a
-  time and has not been run since (`runs/release-2.1.rst`).
-
-- The wake terms of release 2.1 are not within about 1.2 mm as paths. Every wake source lies
-  within 1.17 mm of its gate at the hub, but the path from a channel's `tvalid` to its syndrome
-  unit's gate runs through the unit's input logic at the die's side and spans 1.93 to 2.54 mm
-  (channel 2: 2.34 mm, against 2.41 mm in release 2.0). It keeps +0.800 ns, the block's worst
-  setup slack. Placing syndrome units 2 and 3 between the channel pins and the hub would
-  shorten it, at the cost of their write buses. It stands in `signoff/pending`
-  (`runs/paths-spares.rst`).
+- No single run of `make signoff` has ended without an error. In a fresh clone of `387c7a6` all
+  four sign-offs passed and every layout and view rebuilt byte for byte, but release 1.1's own
+  checks, which started last, stopped because their sub-make ran `idle-power-bad` before
+  `idle-power` had written its log. Since `b4cdf50` the own checks run one after another, and
+  release 1.1's then passed in the same clone. A whole run takes about 2.6 hours and was not
+  repeated (`runs/release-2.1.rst`).
 - In release 2.1 the solver's locator queues place in the south-east corner beside the array,
   and the correction unit's buses from the north SRAMs run about 1.7 mm (specification,
   Placement along the data flow).
