@@ -4,17 +4,17 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``bch_decoder`` is commit ``387c7a6``. It is release 2.0's design, with the RTL
+Release 2.1 of ``bch_decoder`` is commit ``ef836f1``. It is release 2.0's design, with the RTL
 frozen at ``e627a8c``, its outline and its pins, laid out again for tape-out by ``make
 spares-views`` from release 2.0's synthesized netlist, and signed off by
 ``signoff/bch_decoder_spares.toml``, which includes release 2.0's locked limits and holds the
 ports, pin shapes, pin order and outline to release 2.0's routed layout. A fresh clone of it
-with an empty build folder passed ``signoff run signoff/bch_decoder_spares.toml --release``, and
-in ``make signoff`` it rebuilt all four releases byte for byte and passed all four sign-offs. That
-run ended with an error in release 1.1's own checks, on a race between two of their targets
-under ``make -j 3``, which ``b4cdf50`` removes. Those own checks then passed in the same clone,
-but no whole ``make signoff`` has run since (``runs/release-2.1.rst``). Releases 1.0, 1.1 and 2.0
-stay as they were released.
+with an empty build folder passed ``make signoff``, which rebuilt all four releases byte for byte
+and passed the sign-off and the own checks of each, and ``signoff run
+signoff/bch_decoder_spares.toml --release`` (``runs/release-2.1.rst``). Its layout, views and
+sums are those of ``387c7a6``, whose fresh clone passed the ``--release`` run but whose ``make
+signoff`` stopped on a race in release 1.1's own checks, which ``b4cdf50`` removed. Releases 1.0,
+1.1 and 2.0 stay as they were released.
 
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,7 +85,7 @@ Runs of release 2.1
 - ``runs/paths-spares.rst``: the worst paths of each class at the sign-off corners.
 - ``runs/spares-trial.rst``: the metal-only trial of a spare cell.
 - ``runs/signoff-spares.rst``: the whole sign-off with ``--record`` and the own checks.
-- ``runs/release-2.1.rst``: ``make signoff`` and the ``--release`` run in a fresh clone.
+- ``runs/release-2.1.rst``: ``make signoff`` and the ``--release`` run in fresh clones.
 
 Open in release 2.1: the solver's locator queues place in the south-east corner, and the items
 that release 2.0 left open.

@@ -1,8 +1,80 @@
 Release 2.1: make signoff and the release run in fresh clones
 ==============================================================
 
-Build 35
---------
+Build 35 at ``ef836f1``: the release run
+-----------------------------------------
+
+Commit ``ef836f1`` (build 35, with ``b4cdf50``'s change to the own checks) was cloned into a new
+folder with no ``build/`` folder, and ``make signoff`` ran there from 12:20:04 to 16:55:35 UTC
+(16,531 s) and ended with exit code 0. It built the four layouts one after the other in 22
+minutes. Each sign-off's rebuilt check compared its six committed views with the clone's, 24 in
+all, and all were equal. ``make release-sums``, ``p8-release-sums`` and ``spares-release-sums``
+in the clone afterwards gave the twelve sums that ``doc/release.rst`` lists for releases 1.0,
+2.0 and 2.1.
+
+The sign-offs ran three at a time, 5 jobs each, each followed by its release's own checks, which
+now run one after another. Continuous integration ran beside them in a third fresh clone until
+12:49, and the ``--release`` run (below) beside release 1.1's sign-off. The most memory seen in
+use, sampled every 20 to 30 minutes, was 37 of 47 GB, during the DRC of the first three; the
+16 GB swap file that was added again before the start was unused at every sample.
+
+.. list-table:: make signoff in a fresh clone of ``ef836f1`` (12:20 to 16:55 UTC, 16,531 s)
+   :header-rows: 1
+
+   * - Release
+     - Sign-off (started, ended)
+     - DRC ended after
+     - Own checks
+   * - 1.0 (``bch_decoder``)
+     - SIGNOFF PASS, 31 passed, record 30 of 30 (12:42, 14:22)
+     - 6,032 s
+     - passed, every bad input failing (idle 9.74 %); ended 15:05
+   * - 1.1 (``bch_decoder_eco1``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30 (15:05, 16:20)
+     - 4,507 s
+     - passed, every bad input failing (idle 9.74 %, crossing checks); ended 16:55
+   * - 2.0 (``bch_decoder_p8``)
+     - SIGNOFF PASS, 31 passed, record 30 of 30 (12:42, 14:23)
+     - 6,093 s
+     - passed, every bad input failing (idle 12.85 %)
+   * - 2.1 (``bch_decoder_spares``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30 (12:42, 14:28)
+     - 6,388 s
+     - passed, every bad input failing (idle 5.99 %, 1.543 of 25.766 mW)
+
+The figures of every sign-off equal those of the earlier runs (release 2.1: setup +1.007 ns,
+hold +0.076 ns, 25.175 mW busy, 965,745 um2 of cells), which the record checks confirm.
+This is the first single run of ``make signoff`` that ended without an error.
+
+It took 1.8 times as long as the run of ``387c7a6`` below (9,332 s), on a machine whose 15 cores
+are 2.0 GHz Xeon processors. The DRC shows the difference: the DRC of the first three sign-offs ended 6,032 to 6,388 s after their start,
+against 2,712 to 2,935 s in that run, with the same three sign-offs side by side at the same
+job counts. The schedule also leaves cores idle at the end: release 1.1's sign-off waits for a
+whole slot, that is for another release's sign-off and its own checks, so that in the last
+part of the run only its 5 jobs and the own checks ran. Letting a sign-off start as soon as another sign-off
+(not its own checks) ends would have started release 1.1's about 40 minutes earlier; the make
+file was not changed, since no whole run could check the change in this session.
+
+``signoff run signoff/bch_decoder_spares.toml --release -j 7 --out build/signoff/release-2.1``
+ran in the same clone from 15:38:14, beside release 1.1's sign-off, in 1,905 s:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 379 s
+   PASS  coverage     3 of 3 items passed, 850 s
+   PASS  drc          3 of 3 items passed, 1597 s
+   PASS  mutants      2 of 2 items passed, 1737 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS bch_decoder_spares: 32 passed; not applicable: levels, faults
+
+Continuous integration (``bash .ci/run``) in another fresh clone of ``ef836f1`` with an empty
+``HOME``, started a minute after ``make signoff`` and so beside its layouts and sign-offs: 20
+passed, 0 failed, in 1,704 s. Its slowest steps were the unit benches (386 s) and the mutants
+of release 2.0 (357 s). Beside the run of ``387c7a6`` below it had taken 1,098 s.
+
+Build 35 at ``387c7a6``
+-----------------------
 
 Commit ``387c7a6`` (release 2.1's hand-off layout, build 35, with its record) was cloned into a
 new folder with no ``build/`` folder, and ``make signoff`` ran there from 08:53 UTC. It built the

@@ -53,3 +53,7 @@ spares-build33,ff0d38098f9d,eco,0.957,0.000,0.078,0,0,,wake nets split at their 
 spares-build34,ff0d38098f9d,eco,1.072,0.000,0.048,0,0,,wake logic found again after placement; input buffers of tvalid and tlast moved to the hub (95.7 fF); whole sign-off stopped after 28 passing checks
 spares-build35,ff0d38098f9d,eco,1.008,0.000,0.076,0,0,965745,cones end at input port buffers; hand-off layout of release 2.1; channel wake paths 981 to 1063 um; idle 5.99 %
 signoff-spares,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,whole sign-off --record of bch_decoder_spares on build 35; SIGNOFF PASS 31 with frozen against release 2.0; 47180 placed cells with 1152 spares and 5680 decap; 25.18 mW busy; idle 6.00 %
+release-2.1c,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,make signoff in a fresh clone of 387c7a6: four layouts and 24 views byte for byte; all four SIGNOFF PASS; own checks of 1.0 2.0 and 2.1 pass; release 1.1's own checks stopped on a make race (9332 s)
+release-2.1d,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,signoff --release of bch_decoder_spares in the same clone of 387c7a6; SIGNOFF PASS 32 with record 30/30
+release-2.1e,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,make signoff in a fresh clone of ef836f1 from an empty build: four layouts and 24 views byte for byte; all four SIGNOFF PASS with record 30/30; own checks pass on all four layouts; exit 0 in 16531 s
+release-2.1f,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,signoff --release of bch_decoder_spares in the same clone of ef836f1; SIGNOFF PASS 32 with record 30/30

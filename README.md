@@ -20,10 +20,10 @@ than 1,063 um. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.
 `signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
 order and outline to release 2.0's layout, and the project's own checks. A metal-only trial put
 a spare buffer into a live net and passed the frozen check with every cell in place
-(`runs/spares-trial.rst`). Release 2.1 is commit `387c7a6`. A fresh clone of it passed the `--release` run and, in
-`make signoff`, rebuilt all four releases byte for byte and passed all four sign-offs, but
-that run ended with an error in release 1.1's own checks, on a race of the make file that
-`b4cdf50` removes (`runs/release-2.1.rst`).
+(`runs/spares-trial.rst`). Release 2.1 is commit `ef836f1`. A fresh clone of it with an empty
+build folder passed `make signoff`, which rebuilt all four releases byte for byte and passed
+all four sign-offs and their own checks in 4.6 hours, and the `--release` run
+(`runs/release-2.1.rst`).
 
 Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
 sector every 2,078 cycles with all four channels streaming. Its RTL is release 1.1's with
@@ -106,12 +106,10 @@ the synchronizer MTBF. `tb/pending` is empty and absent.
 
 Open, each with its reason in the document named:
 
-- No single run of `make signoff` has ended without an error. In a fresh clone of `387c7a6` all
-  four sign-offs passed and every layout and view rebuilt byte for byte, but release 1.1's own
-  checks, which started last, stopped because their sub-make ran `idle-power-bad` before
-  `idle-power` had written its log. Since `b4cdf50` the own checks run one after another, and
-  release 1.1's then passed in the same clone. A whole run takes about 2.6 hours and was not
-  repeated (`runs/release-2.1.rst`).
+- `make signoff` took 4.6 hours in its one clean run (`runs/release-2.1.rst`), on a machine
+  where the DRC ran 2.2 times slower than in the run before. Release 1.1's sign-off waits for
+  another release's sign-off and its own checks to end, so in the last part of the run only
+  its sign-off and own checks ran, on part of the machine.
 - In release 2.1 the solver's locator queues place in the south-east corner beside the array,
   and the correction unit's buses from the north SRAMs run about 1.7 mm (specification,
   Placement along the data flow).
