@@ -53,7 +53,7 @@ job counts. The schedule also leaves cores idle at the end: release 1.1's sign-o
 whole slot, that is for another release's sign-off and its own checks, so that in the last
 part of the run only its 5 jobs and the own checks ran. Letting a sign-off start as soon as another sign-off
 (not its own checks) ends would have started release 1.1's about 40 minutes earlier; the make
-file was not changed, since no whole run could check the change in this session.
+file was not changed, since no whole run has checked such a change.
 
 ``signoff run signoff/bch_decoder_spares.toml --release -j 7 --out build/signoff/release-2.1``
 ran in the same clone from 15:38:14, beside release 1.1's sign-off, in 1,905 s:
