@@ -19,12 +19,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-if {[info exists scan_capture]} {
-    # Capture: every flop takes its functional input and the clock gates follow their enables.
-    set_case_analysis 0 [get_ports scan_en]
-} else {
+if {![info exists scan_capture]} {
     # Scan shift is on, so every flop takes its scan input and the clock gates are open.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists scan_enable_timed]} {
+    # Capture: every flop takes its functional input and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
 }
 # Test mode bypasses the reset synchronizers and holds the SRAMs disabled.
 set_case_analysis 1 [get_ports test_mode]
@@ -89,9 +89,17 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # Clock domain crossings
 # No chain crosses between the domains, and the handshake paths carry no scan data. They keep
-# the functional bound of one core period, which the same paths meet in functional mode.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# the functional bound of one core period, which the same paths meet in functional mode. Where
+# scan_en is timed, its launch against one tester clock also reaches the other domain, which is
+# no path that the tester makes, so there the bound is one tester period, the period of the
+# faster clock as in functional mode.
+if {[info exists scan_enable_timed]} {
+    set crossing_bound $core_period
+} else {
+    set crossing_bound 8.333
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The tester clocks of the two domains are not aligned, so hold is not checked across.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -40,16 +40,17 @@ foreach mode [dict keys $modes] {
 }
 
 # Constraints on the built tree
-# capture.sdc leaves scan_capture set, which would turn a shift.sdc read after it into capture.
+# The capture constraints leave scan_capture and scan_enable_timed set, which would turn a
+# shift.sdc read after them into capture.
 set ::clock_tree_built 1
 dict for {mode sdc} $modes {
-  unset -nocomplain ::scan_capture
+  unset -nocomplain ::scan_capture ::scan_enable_timed
   read_sdc -mode $mode $sdc
   set_mode $mode
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
 }
-unset -nocomplain ::scan_capture
+unset -nocomplain ::scan_capture ::scan_enable_timed
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 

@@ -106,7 +106,7 @@ check-floorplan-bad:
 # the ECO's database, one corner to a session.
 
 ECO_DIR = $(FLOW_BUILD)/eco
-ECO_MODES = func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture.sdc
+ECO_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture.sdc
 ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_report.tcl flow/fastroute.tcl
 
 CTS_HASH := $(call stage_hash,$(PLACE_HASH),$(CTS_INPUTS))
@@ -115,9 +115,10 @@ FINAL_HASH := $(call stage_hash,$(ROUTE_HASH),flow/final_image.tcl)
 ECO_HASH := $(call stage_hash,$(FINAL_HASH) $(ECO_MODES) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS),\
   $(ECO_SCRIPTS) $(wildcard constraints/*.sdc))
 VIEW_MODES = func shift capture
+VIEW_SDCS ?= $(VIEW_MODES:%=constraints/%.sdc)
 VIEW_MODEL_EXCEPTIONS ?= flow/model_exceptions.sdc
 VIEWS_HASH := $(call stage_hash,$(ECO_HASH) $(VIEW_MODES),flow/handoff.tcl flow/timing_view.tcl \
-  $(VIEW_MODEL_EXCEPTIONS) $(VIEW_MODES:%=constraints/%.sdc))
+  $(VIEW_MODEL_EXCEPTIONS) $(VIEW_SDCS))
 
 CTS_STAMP = $(STAMPS)/cts-$(CTS_HASH)
 ROUTE_STAMP = $(STAMPS)/route-$(ROUTE_HASH)
@@ -247,11 +248,12 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 	$(call eco_extract,$(VIEWS_FROM)/$(DESIGN_NAME).def,$(VIEWS_DIR))
 	mv $(VIEWS_DIR)/slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef
 	mv $(VIEWS_DIR)/fast.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef
-	for mode in $(VIEW_MODES); do \
+	set -- $(abspath $(VIEW_SDCS)); for mode in $(VIEW_MODES); do \
 	  FLOW_DB=$(abspath $(VIEWS_FROM)/$(DESIGN_NAME).odb) FLOW_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef) \
-	    VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_MODE=$$mode VIEW_SDC=$(abspath constraints)/$$mode.sdc \
+	    VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_MODE=$$mode VIEW_SDC=$$1 \
 	    FLOW_OUT=$(abspath $(VIEWS_DIR)) DESIGN_NAME=$(DESIGN_NAME) \
 	    $(call run_layout_script,flow/handoff.tcl,$(VIEWS_DIR)/handoff_$$mode.log) || exit 1; \
+	  shift; \
 	done
 	cp $(VIEWS_FROM)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).v
 	awk '/^set_driving_cell/ {skip = 1} !skip {print} {if (!/\\$$/) skip = 0}' \

@@ -19,7 +19,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Functional mode
-set_case_analysis 0 [get_ports scan_en]
+# A model that keeps scan_en's arcs is checked with scan_en timed, as in capture.
+if {![info exists scan_enable_timed]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
@@ -70,6 +73,19 @@ set_input_delay -clock hclk -max [expr {0.4 * $fabric_period + $fabric_offset}] 
 set_input_delay -clock hclk -min $fabric_offset [get_ports {scan_in[7]}]
 set_output_delay -clock hclk -max [expr {0.4 * $fabric_period - $fabric_offset}] [get_ports {scan_out[7]}]
 set_output_delay -clock hclk -min [expr {-$fabric_offset}] [get_ports {scan_out[7]}]
+
+# Scan enable
+if {[info exists scan_enable_timed]} {
+    set_input_delay -clock clk -max [expr {$core_offset + 3.8}] [get_ports scan_en]
+    set_input_delay -clock clk -min $core_offset [get_ports scan_en]
+    set_input_delay -clock hclk -max [expr {$fabric_offset + 3.8}] -add_delay [get_ports scan_en]
+    set_input_delay -clock hclk -min $fabric_offset -add_delay [get_ports scan_en]
+
+    # Each domain checks scan_en against its own clock, so the launch against the other is left out
+    set scan_enable_load [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+    set_false_path -from [get_clocks clk] -through $scan_enable_load -to [get_clocks hclk]
+    set_false_path -from [get_clocks hclk] -through $scan_enable_load -to [get_clocks clk]
+}
 
 # Resets
 # Both resets keep their sign-off bounds into clk. The models leave these crossings out, and the

@@ -44,6 +44,9 @@ proc worst_slack {delay arguments} {
 
 set clocks {clk hclk}
 set constant {scan_en test_mode}
+if {[info exists scan_enable_timed]} {
+  set constant {test_mode}
+}
 foreach port [lsort [lmap object [get_ports *] {get_full_name $object}]] {
   if {$port in $clocks || $port in $constant} continue
   set direction [get_property [get_ports $port] direction]

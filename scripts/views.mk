@@ -4,6 +4,7 @@ RELEASE_DIR ?= views
 RELEASE_VIEWS = $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib \
   $(VIEW_MODES:%=$(DESIGN_NAME)_%.sdc)
 MODEL_CHECK_DIR ?= build/model_check
+MODEL_CHECK_SDC ?= scripts/model_check.sdc
 
 .PHONY: release-views release-sums model-check model-check-bad
 
@@ -32,10 +33,10 @@ define model_check_sessions
 	  --wrapper-top $(DESIGN_NAME)_wrapper --instance u_macro --out $(3)/wrapper.v
 	CHECK_SIDE=layout CHECK_LIBS="$(VIEW_LIBS_$(1))" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v \
 	  CHECK_TOP=$(DESIGN_NAME) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$(1).spef \
-	  CHECK_SDC=scripts/model_check.sdc CHECK_OFFSETS=$(3)/offsets.tcl CHECK_REPORT=$(3)/layout.rpt \
+	  CHECK_SDC=$(MODEL_CHECK_SDC) CHECK_OFFSETS=$(3)/offsets.tcl CHECK_REPORT=$(3)/layout.rpt \
 	  $(call run_layout_script,scripts/model_check.tcl,$(3)/layout.log)
 	CHECK_SIDE=model CHECK_LIBS="$(firstword $(VIEW_LIBS_$(1))) $(2)" CHECK_NETLIST=$(3)/wrapper.v \
-	  CHECK_TOP=$(DESIGN_NAME)_wrapper CHECK_SDC=scripts/model_check.sdc CHECK_OFFSETS=$(3)/offsets.tcl \
+	  CHECK_TOP=$(DESIGN_NAME)_wrapper CHECK_SDC=$(MODEL_CHECK_SDC) CHECK_OFFSETS=$(3)/offsets.tcl \
 	  CHECK_REPORT=$(3)/model.rpt $(call run_layout_script,scripts/model_check.tcl,$(3)/model.log)
 endef
 model_check_compare = python3 scripts/model_check.py compare --layout $(1)/layout.rpt --model $(1)/model.rpt \

@@ -20,9 +20,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Capture with scan_en timed against both tester clocks, since it falls before the capture edge
+# and rises after it in every pattern
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture_scan_en.sdc"]
 
 # Scan capture runs on the tester clocks of shift
 [[timing.clock]]

@@ -18,7 +18,9 @@ SPARES_FLOW_VARS = FLOW_BUILD=$(SPARES_BUILD)/flow FLOW_THREADS=$(SPARES_FLOW_TH
     flow/spares/wake_nets.tcl" \
   CTS_INPUTS="flow/spares/clock_gates.tcl flow/p8/post_cts.tcl flow/post_cts.tcl flow/clock_report.tcl" \
   ROUTE_INPUTS="flow/global_route.tcl flow/route_gate.tcl flow/spares/route_start.tcl" \
-  VIEW_MODEL_EXCEPTIONS="flow/model_exceptions.sdc eco/model_exceptions.sdc"
+  ECO_MODES="func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture_scan_en.sdc" \
+  VIEW_SDCS="constraints/func.sdc constraints/shift.sdc constraints/capture_scan_en.sdc" \
+  VIEW_MODEL_EXCEPTIONS="flow/model_exceptions.sdc eco/model_exceptions.sdc spares/model_exceptions.sdc"
 SPARES_FLOW_MAKE = $(MAKE) --no-print-directory $(SPARES_FLOW_VARS)
 SPARES_LAYOUT = $(SPARES_BUILD)/flow/eco
 SPARES_VIEWS = $(SPARES_BUILD)/flow/views
@@ -128,6 +130,7 @@ SPARES_CHECK_VARS = SCAN_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v \
   POWER_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v POWER_SDC=$(SPARES_LAYOUT)/$(DESIGN_NAME).sdc \
   POWER_SPEF=$(SPARES_LAYOUT)/$(DESIGN_NAME).spef POWER_BUILD=build/power/spares \
   VIEWS_DIR=$(SPARES_VIEWS) MODEL_CHECK_DIR=build/model_check/spares MODEL_CHECK_OPTIONS=--layout-only=rst_n:hclk \
+  MODEL_CHECK_SDC=scripts/model_check_scan_en.sdc \
   PATHS_LAYOUT=$(SPARES_LAYOUT) PATHS_OUT=build/paths/spares \
   MTBF_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(SPARES_LAYOUT)/$(DESIGN_NAME).spef \
   MTBF_BUILD=build/mtbf/spares \

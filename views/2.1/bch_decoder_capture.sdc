@@ -201,6 +201,10 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
 set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {ch3_tvalid}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {rel_tready}]
 set_input_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {rel_tready}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 3.8000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_regs.sectors[7]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 3.8000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_regs.sectors[7]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 16.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
@@ -485,10 +489,10 @@ set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin
 set_output_delay 4.2000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_solver.g_queue[0].row[4][17]$_DFF_PN0_/CLK}] [get_ports {sts_tvalid}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
-    -to [get_clocks {hclk}] 8.3330
+    -to [get_clocks {hclk}] 40.0000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {hclk}]\
-    -to [get_clocks {clk}] 8.3330
+    -to [get_clocks {clk}] 40.0000
 set_false_path -hold\
     -from [get_clocks {clk}]\
     -to [get_clocks {hclk}]
@@ -740,7 +744,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {scan_in[0]}]
 set_case_analysis 1 [get_ports {hresetn}]
 set_case_analysis 1 [get_ports {rst_n}]
-set_case_analysis 0 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
