@@ -8,16 +8,18 @@ clock of 120 MHz, a fabric clock of 60 MHz with an AHB-Lite bus on it, two reset
 pair fed from TopMetal2, and its neighbours on the sides given below. Behaviour at the ports and
 registers is given in the interface description.
 
-The newest layout is release 2.0, which runs the Chien search at the planned parallelism of 8
-and so releases one corrected sector every 2,078 cycles instead of 4,156. It is a layout of its
-own, in a larger outline with the same pins in the same order, and its views are in
-``views/2.0``. The section below gives what differs for release 2.0. Everything else in these
-notes holds for every release, and its figures come from the hand-off layout of release 1.0,
-built by ``make views`` through the timing ECO, and from the whole sign-off run recorded in
-``runs/signoff-06.rst``, unless another run is named. Release 1.1 is release 1.0 with ECO 1 on
-its routed layout (``doc/release.rst``), which changed 30 cells of the configuration crossing
-and no pin, moved the figures by at most 3 ps of slack (``runs/eco1-layout.rst``), and has its
-views in ``views/1.1``.
+The newest layout, and the one handed off, is release 2.1, and its views are in ``views/2.1``.
+Release 2.0 runs the Chien search at the planned parallelism of 8 and so releases one corrected
+sector every 2,078 cycles instead of 4,156. It is a layout of its own, in a larger outline than
+release 1.x with the same pins in the same order, and its views are in ``views/2.0``. The
+section Release 2.1 gives what differs for release 2.1 from release 2.0, and the section Release
+2.0 what differs for release 2.0 from release 1.x. Everything else in these notes holds for
+every release, and its figures come from the layout of release 1.0, built by ``make views``
+through the timing ECO, and from the whole sign-off run recorded in ``runs/signoff-06.rst``,
+unless another run is named. Release 1.1 is release 1.0 with ECO 1 on its routed layout (release
+notes, section Release 1.1), which changed 30 cells of the configuration crossing and no pin,
+moved the figures by at most 3 ps of slack (``runs/eco1-layout.rst``), and has its views in
+``views/1.1``.
 
 Release 2.1
 -----------

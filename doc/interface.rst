@@ -67,14 +67,19 @@ byte 2,077 (counting from 0). The channel accepts up to one byte per cycle.
 
 - while the core is in reset, and until the channel enable has arrived from the fabric after it,
 - at the start of a sector (no byte of it accepted yet) while the channel is disabled in
-  ``CTRL``, or while both halves of the channel's buffer still hold sectors,
+  ``CTRL``, or while both halves of the channel's buffer still hold sectors. A half holds its
+  sector until 3 ``clk`` cycles after the sector's status word has been accepted.
 - on byte 2,077 of a sector while the previous sector of the channel is still waiting for the
-  solver. A byte with ``tlast`` before byte 2,077 ends a short sector, which is never decoded,
-  so it is accepted regardless.
+  solver. The wait lasts until the solver takes that sector's syndromes, which it does in
+  round-robin order over the channels whenever one of its two contexts is free. No bound is
+  given, since the wait depends on the corrected sectors of the other channels. It can be much
+  longer at P = 4 (release 1.x) than at P = 8 (release 2.x), because each search takes twice as
+  long. A byte with ``tlast`` before byte 2,077 ends a short sector, which is never decoded, so
+  it is accepted regardless.
 - after a short sector, until the zero words that fill its buffer half have been written
   (at most 265 cycles).
 
-``tready`` may be low or high while ``tvalid`` is low. A source must hold ``tdata`` and
+The list holds whether ``tvalid`` is high or low. A source must hold ``tdata`` and
 ``tlast`` stable while ``tvalid`` is high and ``tready`` low, as AXI4-Stream requires.
 
 Framing
@@ -231,9 +236,12 @@ except as given for the cycles after a fabric reset.
 A transfer of any size other than a word gets the two-cycle ERROR response (``hresp`` high
 with ``hreadyout`` low, then ``hresp`` high with ``hreadyout`` high) and changes nothing. A read
 of an address that is not mapped returns zero with OKAY, and a write to it is ignored with OKAY.
+A write to ``PARAMS`` is ignored with OKAY.
 
 Register map
 ~~~~~~~~~~~~
+
+Bits that the table does not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +255,12 @@ Register map
      - ``CTRL``
      - RW
      - 0x0000000F
-     - [3:0] ``enable``: channel N accepts new sectors when bit N is set. Other bits read 0.
+     - [3:0] ``enable``: channel N accepts new sectors when bit N is set.
    * - 0x004
      - ``THRESHOLD``
      - RW
      - 0x00000010
-     - [4:0] ``threshold``: a sector with ``count`` at or above this value sets ``IRQ_STATUS.threshold``. 0 turns the event off. Other bits read 0.
+     - [4:0] ``threshold``: a sector with ``count`` at or above this value sets ``IRQ_STATUS.threshold``. 0 turns the event off.
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C

@@ -579,11 +579,15 @@ and must not exceed one full search plus 370 cycles. At P = 8 the steps add up a
      - 2,365, against 2,448
 
 Only the search depends on P. The other steps add up to 287 cycles, which leaves 83 cycles of
-margin at every P.
+margin at every P. A search that stops at L roots shortens the latency by the cycles that it
+leaves unsearched, so the bound becomes the cycles searched plus 370. A sector with L > 16,
+which is not searched, starts its release within 370 cycles.
 
-A clean sector is released in about 300 cycles after its last byte. Its 256 reads get seven
-port cycles in eight while the channel receives its next sector (256 * 8 / 7 = 293), plus the
-pipeline.
+Without contention, a clean sector's first beat leaves within 12 cycles of its last byte and its
+status word within 310 cycles. Its 256 reads get seven port cycles in eight while the channel
+receives its next sector (256 * 8 / 7 = 293), plus the pipeline. If that next sector is short,
+the zero words that fill its half take the port first and can hold the status word back by up
+to 256 cycles more.
 
 A single channel alone cannot reach the four-channel rate, because a buffer half is held from
 the first byte of its sector until its release ends. At P = 8 that is 2,078 cycles of input, at

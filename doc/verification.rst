@@ -59,6 +59,12 @@ spacing that the event crossing relies on (DR-13). The sign-off appends ``+perio
 
 All twelve runs take about 12 s together in Verilator.
 
+Some timing rules of the interface description and the specification are stated for the
+integrator and have no run that holds them: when a freed buffer half takes the next sector,
+the release time of a clean sector, the latency of a search that stops early or does not run,
+the wait on byte 2,077, and ``tready`` of a disabled idle channel. The bench prints the clean
+and early-stop latencies without a bound. Each stands in ``tb/pending`` with what is missing.
+
 Coverage and mutants
 --------------------
 
@@ -234,8 +240,7 @@ Release 2.0 at P = 8
 Release 2.0 runs release 1.1's testbench unchanged: the locked ``tb/`` files with
 ``eco/tests.patch``, in the copy under ``build/p8/src`` that ``make p8-source`` makes. The
 bench reads P from ``bch_pkg`` and holds the throughput and latency to the bounds at that P, so
-no test changed. Every run passes at P = 8, the gate-level runs too, and ``tb/pending`` stays
-absent. The runs' figures, from release 2.0's whole sign-off (``runs/signoff-p8.rst``):
+no test changed. Every run passes at P = 8, the gate-level runs too. The runs' figures, from release 2.0's whole sign-off (``runs/signoff-p8.rst``):
 
 .. list-table:: Bench figures at P = 8 and at P = 4
    :header-rows: 1

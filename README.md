@@ -102,7 +102,7 @@ findings that release 1.0's floorplan left open (DR-20 to DR-25). Closed with re
 configuration crossing is a strict four-phase handshake through a reset of either side (DR-16
 to DR-19). Closed with release 1.0: the locked outline goal, a scripted timing ECO on the routed
 database, lint with written waivers, the worst paths by class, the model check of the views and
-the synchronizer MTBF. `tb/pending` is empty and absent.
+the synchronizer MTBF.
 
 Open, each with its reason in the document named:
 
@@ -113,6 +113,10 @@ Open, each with its reason in the document named:
 - In release 2.1 the solver's locator queues place in the south-east corner beside the array,
   and the correction unit's buses from the north SRAMs run about 1.7 mm (specification,
   Placement along the data flow).
+- Five timing rules that the interface description and the specification give the integrator
+  have no testbench run that holds them: when a freed buffer half takes the next sector, a
+  clean sector's release time, the latency of a search that stops early, the wait on byte
+  2,077, and `tready` of a disabled idle channel (`tb/pending`).
 - Four mutants survive in releases 1.1 and 2.x (two of all, two of control), and five in
   release 1.0. No port shows what they change, and the sign-off's mutant check runs a flattened
   copy, which the bound unit checks that catch the two of control cannot see
