@@ -10,6 +10,7 @@ PATHS_GATE_CELL ?= sg13g2_slgcp_1
 PATHS_SRAM_CELL ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Setup at the slow corner in functional mode, hold at the fast corner in every mode
+# A release whose mode reads other constraints names them in PATHS_SDC_MODE.
 PATHS_RUNS ?= func_slow_max func_fast_min shift_fast_min capture_fast_min
 
 .PHONY: worst-paths worst-paths-bad unit-image heat-maps
@@ -20,7 +21,8 @@ define worst_paths_run
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEF=$(SRAM_LEF) PATHS_DEF=$(abspath $(PATHS_DEF)) \
 	  PATHS_LIBS="$(VIEW_LIBS_$(word 2,$(subst _, ,$(1))))" \
 	  PATHS_SPEF=$(abspath $(PATHS_OUT))/$(word 2,$(subst _, ,$(1))).spef \
-	  PATHS_SDC=constraints/$(word 1,$(subst _, ,$(1))).sdc PATHS_SIDE=$(word 3,$(subst _, ,$(1))) \
+	  PATHS_SDC=$(or $(PATHS_SDC_$(word 1,$(subst _, ,$(1)))),constraints/$(word 1,$(subst _, ,$(1))).sdc) \
+	  PATHS_SIDE=$(word 3,$(subst _, ,$(1))) \
 	  PATHS_GATE_CELL=$(3) PATHS_SRAM_CELL=$(PATHS_SRAM_CELL) PATHS_OUT=$(abspath $(2))/$(1) \
 	  openroad -threads $(PATHS_THREADS) -exit -no_splash scripts/worst_paths.tcl \
 	  > $(2)/$(1)/worst_paths.log 2>&1 || (tail -20 $(2)/$(1)/worst_paths.log; false)

@@ -131,7 +131,7 @@ SPARES_CHECK_VARS = SCAN_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v \
   POWER_SPEF=$(SPARES_LAYOUT)/$(DESIGN_NAME).spef POWER_BUILD=build/power/spares \
   VIEWS_DIR=$(SPARES_VIEWS) MODEL_CHECK_DIR=build/model_check/spares MODEL_CHECK_OPTIONS=--layout-only=rst_n:hclk \
   MODEL_CHECK_SDC=scripts/model_check_scan_en.sdc \
-  PATHS_LAYOUT=$(SPARES_LAYOUT) PATHS_OUT=build/paths/spares \
+  PATHS_LAYOUT=$(SPARES_LAYOUT) PATHS_OUT=build/paths/spares PATHS_SDC_capture=constraints/capture_scan_en.sdc \
   MTBF_NETLIST=$(SPARES_LAYOUT)/$(DESIGN_NAME).v MTBF_SPEF=$(SPARES_LAYOUT)/$(DESIGN_NAME).spef \
   MTBF_BUILD=build/mtbf/spares \
   MTBF_OPTIONS="--reset-synchronizer rst_n u_cdc_config.u_core_reset_sync.u_sync hclk" \
