@@ -74,10 +74,46 @@ joins it to a chain of ``clk`` in the same change. The macro also holds 5,680 de
 (``sg13g2_decap_8`` and ``sg13g2_decap_4``), about 200 pF by an estimate from their gate area,
 placed where the static drop is largest. Neither changes a port, a pin or a view's arcs.
 
+Release 2.1's ``capture`` times ``scan_en``, which falls after the last shift edge and before
+the capture edge of every pattern and rises after the capture edge. Its constraints leave
+``scan_en`` free with an input delay of 0 to 3.8 ns against the mean arrival of each clock at
+its registers, and bound crossings to one tester period (specification, Scan enable in
+capture). The slow and fast Liberty views therefore carry setup and hold arcs of ``scan_en``
+against ``clk`` and ``hclk``, and the chip turns them off in its functional mode by holding
+``scan_en`` at 0. At 0.1 ns of slew on ``scan_en`` and on the clock pin the arcs read as
+follows (views of release 2.1, interpolated in their tables).
+
+.. list-table:: ``scan_en`` against the clock pins
+   :header-rows: 1
+
+   * - Arc
+     - ``clk``, slow
+     - ``clk``, fast
+     - ``hclk``, slow
+     - ``hclk``, fast
+   * - setup, stable before the rising edge
+     - 0.80 ns
+     - 0.31 ns
+     - 0.85 ns
+     - 0.32 ns
+   * - hold, stable after the rising edge
+     - 1.77 ns
+     - 0.77 ns
+     - 0.13 ns
+     - 0.08 ns
+
+So ``scan_en`` may change from 1.77 ns after a rising edge of ``clk`` and 0.13 ns after one of
+``hclk`` at the pins until 0.85 ns before the next rising edge of either. With both tester
+clocks at 40 ns and aligned, that leaves about 37 ns. Where they are not aligned, each change
+must fall in the window of both clocks. The hold against ``clk`` is long because the latest
+``clk`` sinks are 2.59 ns (slow) behind the pin and the ``scan_en`` tree reaches the nearest
+flops in less. The block's own sign-off timed 9,106 ``scan_en`` endpoints, every scan flop and
+clock gate, with the 3.8 ns budget (``runs/scan-enable.rst``).
+
 Over the busy window of the sustained workload the macro draws 25.18 mW at the typical corner
 and 1.51 mW in the idle window, 6.0 % of busy, by the sign-off's power check. The grid holds the
-static drop to 0.071 %. ``make model-check`` passes on release 2.1's views at both corners (396
-slacks of 236 ports each), and the worst synchronizer MTBF is 6.2e18 years
+static drop to 0.071 %. ``make model-check`` passes on release 2.1's views at both corners (400
+slacks of 237 ports each, with ``scan_en`` timed as in ``capture``), and the worst synchronizer MTBF is 6.2e18 years
 (``runs/signoff-spares.rst``).
 
 Release 2.0
@@ -344,7 +380,8 @@ with the clock taken at the macro's mean register arrival. The minimum delay is 
      - 40 % of the period (6.67 ns, 16 ns in shift)
      - ``sg13g2_buf_4``, 10 fF
 
-``scan_en`` and ``test_mode`` are held constant in each mode. ``rst_n`` is bounded to one core
+``scan_en`` and ``test_mode`` are held constant in each mode, except ``scan_en`` in release
+2.1's ``capture`` (see Release 2.1). ``rst_n`` is bounded to one core
 period (8.333 ns) from the pin inside the macro, with no hold check, and ``hresetn`` has the
 AHB-Lite input budget against ``hclk``.
 
@@ -554,7 +591,7 @@ in their ``*C_UNIT`` line, so the reading tool must honour a unit other than 1 p
        otherwise appear as setup and hold arcs against ``clk``.
    * - ``scan_en``, ``test_mode``
      - held at 0 in functional mode. The test modes are timed flat with the netlist, the SPEF
-       and their SDC.
+       and their SDC. Release 2.1's views keep the arcs of ``scan_en`` (see Release 2.1).
    * - unused inputs, reserved outputs
      - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:5]``, ``sts_tdata[7]`` and
        ``sts_tdata[15:10]`` have no path.
@@ -581,7 +618,8 @@ which gives the fast model at the slow corner, fails as it must.
 clocks, written back out by ``make views``. They contain the same clocks, uncertainties,
 derates, case analysis, drivers, loads, port budgets and exceptions, with every value resolved.
 Periods and budgets are plain numbers (the scan ports get 3.3332 ns in functional mode and
-16 ns in shift), capture is shift with ``scan_en`` at 0, and each port has a line of its own.
+16 ns in shift), capture is shift with ``scan_en`` at 0 (in release 2.1 with ``scan_en``
+timed and crossings bounded to 40 ns), and each port has a line of its own.
 The mean clock arrival that the budgets count from is named as a reference pin, the clock pin
 of the register nearest the mean at the slow corner. The files therefore apply to the macro's
 netlist and SPEF, and need no script or installed file of this repository. They carry no

@@ -4,17 +4,16 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``bch_decoder`` is commit ``ef836f1``. It is release 2.0's design, with the RTL
+Release 2.1 of ``bch_decoder`` is commit ``b76d238``. It is release 2.0's design, with the RTL
 frozen at ``e627a8c``, its outline and its pins, laid out again for tape-out by ``make
 spares-views`` from release 2.0's synthesized netlist, and signed off by
 ``signoff/bch_decoder_spares.toml``, which includes release 2.0's locked limits and holds the
-ports, pin shapes, pin order and outline to release 2.0's routed layout. A fresh clone of it
-with an empty build folder passed ``make signoff``, which rebuilt all four releases byte for byte
-and passed the sign-off and the own checks of each, and ``signoff run
-signoff/bch_decoder_spares.toml --release`` (``runs/release-2.1.rst``). Its layout, views and
-sums are those of ``387c7a6``, whose fresh clone passed the ``--release`` run but whose ``make
-signoff`` stopped on a race in release 1.1's own checks, which ``b4cdf50`` removed. Releases 1.0,
-1.1 and 2.0 stay as they were released.
+ports, pin shapes, pin order and outline to release 2.0's routed layout. Its ``capture`` mode
+times ``scan_en``, and its Liberty views carry ``scan_en``'s arcs. Its whole sign-off passed on
+those views (``runs/scan-enable.rst``), and releases 1.0, 1.1 and 2.0 rebuilt byte for byte in
+the same working tree. Its GDS, netlist and SPEF
+are those first handed off at ``ef836f1``, whose capture SDC and Liberty views gave ``scan_en``
+no arcs. Take the views of this commit. Releases 1.0, 1.1 and 2.0 stay as they were released.
 
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -37,6 +36,12 @@ What changed from release 2.0
   each wake term beside it, so only 115 tree cells run ahead of the gates (338 in release 2.0),
   idle power is 6.00 % of busy (12.78 %) by the sign-off's power check, and no channel's wake
   path is longer than 1,063 um. The ``clk`` tree is about 0.4 ns shorter.
+- ``capture`` leaves ``scan_en`` free, with 0 to 3.8 ns against the mean arrival of each clock,
+  and bounds crossings to one tester period, so the sign-off times the 9,106 scan enables and
+  test enables that ``scan_en`` reaches, on both clocks (worst hold +0.156 ns at the fast
+  corner). The timing ECO reads the same mode and changed nothing. The capture SDC and the
+  Liberty views are written from it, and the integration notes give ``scan_en``'s window
+  (``runs/scan-enable.rst``). Release 2.0 holds ``scan_en`` at 0 in every mode but ``shift``.
 - Setup slack is +1.007 ns at the slow corner (release 2.0: +1.078 ns), on the wake term from
   ``ch1_tlast`` to the hub, and hold +0.076 ns. The block places 47,180 cells with the spares
   (44,987), busy power is 25.18 mW (25.11 mW), and the static drop 0.071 % (0.041 %).
@@ -56,15 +61,15 @@ that ``make spares-views`` builds, and its LEF has release 2.0's pins.
    * - ``views/2.1/bch_decoder.lef``
      - ``258c972f7586f8b520d3ee8e054ab83ae74a83b6cf64de366b2374ea39522f6f``
    * - ``views/2.1/bch_decoder_slow.lib``
-     - ``98df4abddf9551fe8a7a6084fe48e2fda0b1fd892982162f9a6a9f738e5f57dd``
+     - ``50e61e5c4694b82307f19081d858d8e839d86a5edfc32c619ec5e4ef6bb48481``
    * - ``views/2.1/bch_decoder_fast.lib``
-     - ``4d7305c6fcef37e6ff27e6c77a91a110afae69b9f97a87b9a278a8b4323969ac``
+     - ``7091aa12ced498a126cc1cf823d57c756a585899b24738644a26ece86be061db``
    * - ``views/2.1/bch_decoder_func.sdc``
      - ``a44d40913e6ce1cffa3339425e1f33881c14aca73cbc7006474dfb505a620ff7``
    * - ``views/2.1/bch_decoder_shift.sdc``
      - ``d57c2244ce66dbb5f4642aca6fd67f053b817a558378161e5c96415aa74e671c``
    * - ``views/2.1/bch_decoder_capture.sdc``
-     - ``f333106795df3002d6509ebda1e470ef294ef69df648b569d0238424498feaf3``
+     - ``d3531c0dd327c5760ab887a87254a03ff151df2ba64195e5c6c8aa8d5b817c03``
    * - ``build/spares/flow/eco/bch_decoder.gds``, date records zeroed
      - ``093ebca0a36689c9da0f1c4ae55527c2596f788d53cba2fe9742646e3ea02c79``
    * - ``build/spares/flow/views/bch_decoder.v``
@@ -85,6 +90,8 @@ Runs of release 2.1
 - ``runs/paths-spares.rst``: the worst paths of each class at the sign-off corners.
 - ``runs/spares-trial.rst``: the metal-only trial of a spare cell.
 - ``runs/signoff-spares.rst``: the whole sign-off with ``--record`` and the own checks.
+- ``runs/scan-enable.rst``: ``scan_en`` timed in ``capture``, before and after, and the whole
+  sign-off with ``--record`` on the new views.
 - ``runs/release-2.1.rst``: ``make signoff`` and the ``--release`` run in fresh clones.
 
 Open in release 2.1: the solver's locator queues place in the south-east corner, and the items
@@ -345,8 +352,8 @@ Continuous integration (``bash .ci/run``, 14 steps) passed in a fresh clone with
 Open items
 ~~~~~~~~~~
 
-No check of the sign-off is open, so ``signoff/pending`` and ``tb/pending`` are absent. These
-points stay open, each with its reason:
+No check of release 1.0's sign-off is open, so it has no ``signoff/pending`` or ``tb/pending``
+rows. These points stay open, each with its reason:
 
 .. list-table::
    :header-rows: 1

@@ -843,7 +843,8 @@ Modes
      - 1
 
 The constraints of each mode hold ``scan_en`` and ``test_mode`` at these values by case
-analysis, and the clock periods of each mode are given under Timing budgets. In ``shift`` the
+analysis, except that release 2.1's ``capture`` times ``scan_en`` (see Scan enable in capture),
+and the clock periods of each mode are given under Timing budgets. In ``shift`` the
 clock gates pass the clock through their test enable, the reset synchronizers pass the raw
 resets, and the SRAMs are disabled. ``capture`` differs from ``shift`` only in ``scan_en``, so
 every flop takes its functional input and the clock gates follow their enables. The tester
@@ -1165,7 +1166,8 @@ the repair adds a delay buffer there.
 
 Paths between ``clk`` and ``hclk`` exist only into synchronizer first stages and out of the two
 holding registers. Each is bounded by a maximum delay of 8.333 ns with clock latency ignored,
-and its hold check is removed. The handshakes hold their data for at least two destination
+and its hold check is removed. Release 2.1's ``capture`` bounds them to one tester period (see
+Scan enable in capture). The handshakes hold their data for at least two destination
 cycles before it is sampled, so one core period is ample.
 
 ``rst_n`` reaches only reset synchronizers, the core's on ``clk`` and the configuration
@@ -1478,6 +1480,30 @@ SRAMs' own supplies are not decoupled by them. Release 1.0's flow leaves decap o
 because placed after detailed routing the cells break rule M1.b. Placed before it, the router
 sees them like any other cell. If a DRC rule still fails, the decap is left out and the run and rule are given
 here.
+
+Scan enable in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+In every scan pattern ``scan_en`` falls after the last shift edge and before the capture edge,
+and rises after the capture edge and before the next shift edge. At those moments the paths
+from the pin to the scan enable of every chained flop and to the test enable of every clock
+gate are live, on both tester clocks, so release 2.1 times them in ``capture``. There
+``scan_en`` is left free with an input delay of 0 to 3.8 ns, the channel budget, against the
+mean arrival of ``clk`` and, added, against that of ``hclk``. The flops and gates of each domain
+then check it against their own clock, for setup at the slow corner and hold at the fast corner
+with the 5 % derate.
+
+A launch against one clock that ends in the other domain is no path that the tester makes, but
+the timer takes it for a crossing. At the 8.333 ns bound that ``shift`` keeps, ``scan_en``'s
+budget and the 2.6 ns of the ``clk`` tree to the reference register leave that pair 0.3 ns,
+which would be the block's worst setup. So ``capture`` bounds crossings to one tester period,
+40 ns, the period of the faster clock as in ``func``, and ``func`` and ``shift`` still hold the
+handshakes to 8.333 ns.
+
+The timing ECO reads ``capture`` in this form, and the Liberty views keep ``scan_en``'s setup
+and hold arcs against both clocks, so that the chip can close its ``scan_en`` net to the pin.
+The chip holds ``scan_en`` at 0 by case analysis in its functional mode, which turns the arcs
+off. ``test_mode`` stays held in every mode, since it changes only while both resets are low.
 
 Placement along the data flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,7 +46,7 @@ spares-T6,ff0d38098f9d,eco,1.235,0.000,0.084,0,0,,first routed build: no solver 
 spares-build26,ff0d38098f9d,eco,0.916,0.000,0.085,0,0,,correction fence 800 x 91 um; array 27 %; reserve 0.55/0.4; hub columns by SRAM side; input buffers of test_mode and hresetn sized up to 11.8 fF
 spares-build27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964930,input buffers held at their size; hand-off layout of release 2.1
 signoff-spares-27,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,whole sign-off --record of bch_decoder_spares; SIGNOFF PASS 31 with frozen against release 2.0; 47798 placed cells with 1152 spares and 5735 decap; 24.71 mW busy; idle 6.22 %
-release-2.1a,ff0d38098f9d,eco,,,,0,,,make signoff in a fresh clone of 81bc9fc: four layouts and 24 views byte for byte; stopped by the kernel for memory with four sign-offs at once (75 checks passed, none failed)
+release-2.1a,ff0d38098f9d,eco,,,,0,,make signoff in a fresh clone of 81bc9fc: four layouts and 24 views byte for byte; stopped by the kernel for memory with four sign-offs at once (75 checks passed, none failed)
 release-2.1b,ff0d38098f9d,eco,0.800,0.000,0.075,0,0,964927,signoff --release of bch_decoder_spares in a fresh clone of e795e5b; SIGNOFF PASS 32 with record 30/30
 spares-build29,ff0d38098f9d,eco,0.813,0.000,0.084,0,0,,wake logic held beside the hub; repair hung it behind the units' buffer trees (channel wake paths 1522 to 2487 um)
 spares-build33,ff0d38098f9d,eco,0.957,0.000,0.078,0,0,,wake nets split at their drivers and held; Chien gate's path 2223 um through logic rewired by placement
@@ -57,3 +57,9 @@ release-2.1c,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,make signoff in a fre
 release-2.1d,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,signoff --release of bch_decoder_spares in the same clone of 387c7a6; SIGNOFF PASS 32 with record 30/30
 release-2.1e,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,make signoff in a fresh clone of ef836f1 from an empty build: four layouts and 24 views byte for byte; all four SIGNOFF PASS with record 30/30; own checks pass on all four layouts; exit 0 in 16531 s
 release-2.1f,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,signoff --release of bch_decoder_spares in the same clone of ef836f1; SIGNOFF PASS 32 with record 30/30
+scan-enable-before,ff0d38098f9d,eco,1.007,0.000,0.076,0,,965745,signoff --only slack of bch_decoder_spares on build 35 with capture holding scan_en at 0; no endpoint starts at scan_en in capture at either corner
+scan-enable-a,ff0d38098f9d,eco,1.007,0.000,0.076,0,,965745,capture with scan_en free at 16 ns and -through false paths across; constrained fails (no bound on 9106 crossing ends) and exceptions fails (false paths match no path)
+scan-enable-b,ff0d38098f9d,eco,0.297,0.000,0.076,0,,965745,scan_en at 3.8 ns with the 8.333 ns crossing bound; six timing checks pass but the launch against clk into the hclk domain becomes the worst setup
+scan-enable-c,ff0d38098f9d,eco,,,,0,,965745,40 ns bound -through the scan_en net; the sign-off's timer stops with signal 11 in ExceptionThru::matches
+scan-enable-d,ff0d38098f9d,eco,1.007,0.000,0.076,0,,965745,40 ns bound -through the pin's load; timed but the exceptions check matches the two bounds to no path
+signoff-scan-enable,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,whole sign-off --record of bch_decoder_spares with capture timing scan_en at 3.8 ns against both clocks and crossings bounded to 40 ns; SIGNOFF PASS 31; 9106 scan_en ends; hold +0.156 fast; ECO changed nothing

@@ -99,15 +99,15 @@ bch_decoder_spares,bench_workload_sectors,28
 bch_decoder_spares,cell_area_um2,965745
 bch_decoder_spares,core_area_um2,3.15309e+06
 bch_decoder_spares,die_area_um2,3.2139e+06
-bch_decoder_spares,excepted_endpoints,124
-bch_decoder_spares,exceptions,18
+bch_decoder_spares,excepted_endpoints,18336
+bch_decoder_spares,exceptions,17
 bch_decoder_spares,hold_slack_ns,0.07594
 bch_decoder_spares,latency_cycles_over_search,261
-bch_decoder_spares,max_delays_ns,24.166
+bch_decoder_spares,max_delays_ns,64.166
 bch_decoder_spares,period_ns,8.333
 bch_decoder_spares,power_mw,25.1751
 bch_decoder_spares,sector_cycles_over_search,0
 bch_decoder_spares,setup_slack_ns,1.00723
 bch_decoder_spares,synth_cells,35394
-bch_decoder_spares,timed_endpoints,63994
+bch_decoder_spares,timed_endpoints,73100
 bch_decoder_spares,wire_length_um,4.21852e+06

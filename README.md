@@ -16,13 +16,16 @@ cells for metal-only changes and 200 pF of decap (an estimate), places the syndr
 Chien array and the correction unit along the data flow with every SRAM read register and
 output register at its pin, and keeps every `clk` clock gate at one hub with the logic of its
 wake term beside it, so that idle power is 6.0 % of busy and no channel's wake path is longer
-than 1,063 um. It passes its whole sign-off (SIGNOFF PASS, `runs/signoff-spares.rst`,
-`signoff/bch_decoder_spares.toml`), with a frozen check that holds its ports, pin shapes, pin
-order and outline to release 2.0's layout, and the project's own checks. A metal-only trial put
+than 1,063 um. Its capture mode times `scan_en`, which changes twice in every scan pattern, at
+every scan flop and clock gate, and its Liberty views carry `scan_en`'s arcs. It passes its
+whole sign-off (SIGNOFF PASS, `runs/scan-enable.rst`, `signoff/bch_decoder_spares.toml`), with a
+frozen check that holds its ports, pin shapes, pin order and outline to release 2.0's layout,
+and the project's own checks. A metal-only trial put
 a spare buffer into a live net and passed the frozen check with every cell in place
-(`runs/spares-trial.rst`). Release 2.1 is commit `ef836f1`. A fresh clone of it with an empty
-build folder passed `make signoff`, which rebuilt all four releases byte for byte and passed
-all four sign-offs and their own checks in 4.6 hours, and the `--release` run
+(`runs/spares-trial.rst`). Release 2.1 is commit `b76d238`, with the layout first handed off
+at `ef836f1` and new capture constraints and Liberty views. A fresh clone of `ef836f1` with an
+empty build folder passed `make signoff`, which rebuilt all four releases byte for byte and
+passed all four sign-offs and their own checks in 4.6 hours, and the `--release` run
 (`runs/release-2.1.rst`).
 
 Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
@@ -39,7 +42,10 @@ a reset of either side, from the RTL of `93763de` with `eco/rtl.patch` (`36ffeaf
 
 Release 2.1's figures come from the layout that `make spares-views` builds from release 2.0's
 netlist (build 35), its whole sign-off with `--record` (`signoff-spares`, working tree at
-`6471748`) and `make spares-own-checks` on the same layout (at `6471748`). Release 2.0's come from the layout that `make
+`6471748`) and `make spares-own-checks` on the same layout (at `6471748`). The layout has not
+changed since. The sign-off was run again with `--record` when the capture mode began to time
+`scan_en` (`signoff-scan-enable`, working tree at `f9ed7b3`), with the same figures apart from
+that mode's, and so were the own checks (at `9348a34`). Release 2.0's come from the layout that `make
 p8-views` builds from the RTL of `e627a8c`, its whole sign-off with `--record` (`signoff-p8`,
 working tree at `611867f`) and `make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
 whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
@@ -54,6 +60,7 @@ have the throughput and latency limits of P = 8, releases 1.x those of P = 4.
 | Fabric clock `hclk`, asynchronous | 16.666 ns | met, both crossings bounded | met, both crossings bounded | met | met | `signoff-spares`, `slack`, `crossings`, `6471748`; `signoff-p8`, `slack`, `crossings`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | Enables follow `CTRL` through either reset, `hclk` from 1/8 to 8 times `clk` (interface) | 8 `hclk` + 12 `clk` cycles | met (the same bench) | met (release 1.1's crossing and tests, in the sign-off's bench) | met at all three settings, worst 90 % of the bound | fails (74 to 77 misses) | `signoff-spares`, `bench`, `6471748`; `signoff-p8`, `bench`, `coverage`, `611867f`; `make eco1-crossing`, `eco1-crossing-bad`, `fdb6974` |
 | `hresetn` released synchronously to `hclk`, AHB-Lite input budget | recovery and removal >= 0 | met; removal +0.245 ns at fast | met; removal +0.130 ns at fast | met | met; removal +0.196 ns at fast | `signoff-spares`, `slack`, `runs/paths-spares.rst`, `6471748`; `signoff-p8`, `slack`, `runs/paths-p8.rst`, `611867f`; `signoff-eco1`, `fdb6974`; `paths-01`, `d4a1e44` |
+| `scan_en` timed where it changes, after the last shift edge and after capture (release 2.1) | setup and hold >= 0 at both corners, both clocks | 9,106 endpoints; hold +0.156 ns fast, +0.491 ns slow; setup +31.96 ns | not timed | not timed | not timed | `signoff-scan-enable`, `slack`, `f9ed7b3`; the others' capture modes hold `scan_en` at 0 |
 | Scan shift and capture at 25 MHz, 8 chains, clock gates with test enable | 40 ns | met; the same chains shift clean, 128 spare flops off the chains | met; chains of 3 x 1,220, 4 x 1,219 and 472 flops shift clean | chains of 3 x 1,197, 4 x 1,196 and 472 | the same as 1.1 | `signoff-spares`, make scan-shift, `6471748`; `signoff-p8`, `make scan-shift` on the 2.0 netlist, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | Port budgets (3.8, 4.2, 7.5 in / 6.7 out ns), drivers and loads | as specified | met | met | met | met | `signoff-spares`, `sdc`, `slack`, `6471748`; `signoff-p8`, `sdc`, `slack`, `clocks`, `611867f`; `signoff-eco1`, `fdb6974`; `signoff-06`, `8cd22b8` |
 | Outline 1.3:1 at 46 % starting utilization, fixed at RTL freeze | 1.3, 46 % | release 2.0's, held by the frozen check; 3,213,898 um2 | 1.3000, 46.07 %; die 2,043.84 x 1,572.48 um = 3,213,898 um2 (goal 3,213,600 to 3,214,300) | frozen at release 1.0's | 1.3000, 45.9 %; 3,152,346 um2 | `signoff-spares`, `frozen`, `goals`, `6471748`; `signoff-p8`, `goals`, `make p8-check-floorplan`, `611867f`; `signoff-eco1`, `frozen`, `fdb6974`; `signoff-06`, `8cd22b8` |
@@ -83,7 +90,9 @@ ones. Release 2.1's LEF has release 2.0's pins.
 
 ## Closed and open
 
-Closed with release 2.1: spare cells for metal-only changes (64 groups of 13 spares of the
+Closed with release 2.1: `scan_en` timed in capture against both tester clocks at every scan
+flop and clock gate, with its arcs in the Liberty views and its window in the integration notes;
+spare cells for metal-only changes (64 groups of 13 spares of the
 design's own types, on a 200 um grid) and decap inserted ahead of detailed routing, with DRC
 and LVS clean; every SRAM read register within 71 um of its pin and reads at +2.080 ns; the
 release and status output registers within 67 um of their pins; units placed along the data
@@ -110,6 +119,9 @@ Open, each with its reason in the document named:
   where the DRC ran 2.2 times slower than in the run before. Release 1.1's sign-off waits for
   another release's sign-off and its own checks to end, so in the last part of the run only
   its sign-off and own checks ran, on part of the machine.
+- Releases 1.0, 1.1 and 2.0 stay as released: their capture modes hold `scan_en` at 0, so
+  their sign-offs time no path from it and their Liberty views give it no arc. Release 2.1 is
+  the hand-off.
 - In release 2.1 the solver's locator queues place in the south-east corner beside the array,
   and the correction unit's buses from the north SRAMs run about 1.7 mm (specification,
   Placement along the data flow).
