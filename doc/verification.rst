@@ -334,6 +334,10 @@ Own checks
    * - floorplan targets and equivalence of release 2.1, as for release 2.0
      - ``make spares-check-floorplan``, ``make spares-equivalence``
      - ``make spares-check-floorplan-bad``, ``make spares-equivalence-bad``
+   * - port slacks of the Liberty views against flat timing of the routed layout, at each
+       corner (in release 2.1 with ``scan_en`` timed, as in its ``capture``)
+     - ``make model-check``
+     - ``make model-check-bad`` (the fast view timed at the slow corner)
    * - Verilator lint (``-Wall``) of the RTL, every warning waived with a reason or failing
      - ``make lint``
      - ``make lint-bad`` (a copy of the RTL with one rest chunk of the syndrome unit sliced one
