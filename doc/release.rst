@@ -4,14 +4,15 @@ Releases
 Release 2.1
 -----------
 
-Release 2.1 of ``bch_decoder`` is commit ``b76d238``. It is release 2.0's design, with the RTL
+Release 2.1 of ``bch_decoder`` is commit ``e2806ba``. It is release 2.0's design, with the RTL
 frozen at ``e627a8c``, its outline and its pins, laid out again for tape-out by ``make
 spares-views`` from release 2.0's synthesized netlist, and signed off by
 ``signoff/bch_decoder_spares.toml``, which includes release 2.0's locked limits and holds the
 ports, pin shapes, pin order and outline to release 2.0's routed layout. Its ``capture`` mode
-times ``scan_en``, and its Liberty views carry ``scan_en``'s arcs. Its whole sign-off passed on
-those views (``runs/scan-enable.rst``), and releases 1.0, 1.1 and 2.0 rebuilt byte for byte in
-the same working tree. Its GDS, netlist and SPEF
+times ``scan_en``, and its Liberty views carry ``scan_en``'s arcs (``runs/scan-enable.rst``). A
+fresh clone of it with an empty build folder passed ``make signoff``, which rebuilt all four
+releases byte for byte and passed the sign-off and the own checks of each, and ``signoff run
+signoff/bch_decoder_spares.toml --release`` (``runs/release-2.1.rst``). Its GDS, netlist and SPEF
 are those first handed off at ``ef836f1``, whose capture SDC and Liberty views gave ``scan_en``
 no arcs. Take the views of this commit. Releases 1.0, 1.1 and 2.0 stay as they were released.
 

@@ -1,6 +1,61 @@
 Release 2.1: make signoff and the release run in fresh clones
 ==============================================================
 
+Build 35 at ``e2806ba``: ``scan_en`` timed in capture
+----------------------------------------------------
+
+Commit ``e2806ba`` (build 35's layout, release 2.1's new capture constraints and Liberty views,
+and the record of ``runs/scan-enable.rst``) was cloned into a new folder with no ``build/``
+folder, and ``make signoff`` ran there from 01:28:37 to about 03:22 UTC (6,825 s) and ended
+without an error. It built the four layouts in 11 minutes. Each sign-off's rebuilt check found
+its six committed views equal to the clone's, 24 in all, and ``make release-sums``,
+``p8-release-sums`` and ``spares-release-sums`` in the clone gave the twelve sums of
+``doc/release.rst``. The GDS, netlist and SPEF of release 2.1 are those of ``ef836f1``.
+
+.. list-table:: make signoff in a fresh clone of ``e2806ba`` (01:28 to 03:22 UTC, 6,825 s)
+   :header-rows: 1
+
+   * - Release
+     - Sign-off (started, ended)
+     - DRC ended after
+     - Own checks
+   * - 1.0 (``bch_decoder``)
+     - SIGNOFF PASS, 31 passed, record 30 of 30 (01:39, 02:10)
+     - 1,890 s
+     - passed, every bad input failing (idle 9.74 %)
+   * - 1.1 (``bch_decoder_eco1``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30 (02:30, 03:02)
+     - 1,901 s
+     - passed, every bad input failing (idle 9.74 %, crossing checks)
+   * - 2.0 (``bch_decoder_p8``)
+     - SIGNOFF PASS, 31 passed, record 30 of 30 (01:39, 02:14)
+     - 2,105 s
+     - passed, every bad input failing (idle 12.85 %)
+   * - 2.1 (``bch_decoder_spares``)
+     - SIGNOFF PASS, 32 passed, record 30 of 30 (01:39, 02:15)
+     - 2,134 s
+     - passed, every bad input failing (idle 5.99 %, model check 400 slacks of 237 ports)
+
+This machine's DRC ran about three times as fast as in the run of ``ef836f1`` below, which
+makes most of the difference from its 16,531 s. Release 1.1's sign-off again waited for
+release 1.0's own checks, 16 minutes after the first three sign-offs had ended.
+
+``signoff run signoff/bch_decoder_spares.toml --release -j 5 --out build/signoff/release-2.1``
+ran in the same clone from 02:34:01, beside the own checks and release 1.1's sign-off, in
+1,020 s:
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed, 758 s
+   PASS  drc          3 of 3 items passed, 689 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS bch_decoder_spares: 32 passed; not applicable: levels, faults
+
+Continuous integration (``bash .ci/run``) with an empty ``HOME`` passed in fresh clones of
+``b76d238`` (20 passed, 0 failed, 819 s, beside the record sign-off) and of ``d19d5ec``, which
+adds a line to the verification notes (20 passed, 0 failed, 758 s, beside release 1.1's
+own checks).
+
 Build 35 at ``ef836f1``: the release run
 -----------------------------------------
 

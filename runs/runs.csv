@@ -63,3 +63,5 @@ scan-enable-b,ff0d38098f9d,eco,0.297,0.000,0.076,0,,965745,scan_en at 3.8 ns wit
 scan-enable-c,ff0d38098f9d,eco,,,,0,,965745,40 ns bound -through the scan_en net; the sign-off's timer stops with signal 11 in ExceptionThru::matches
 scan-enable-d,ff0d38098f9d,eco,1.007,0.000,0.076,0,,965745,40 ns bound -through the pin's load; timed but the exceptions check matches the two bounds to no path
 signoff-scan-enable,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,whole sign-off --record of bch_decoder_spares with capture timing scan_en at 3.8 ns against both clocks and crossings bounded to 40 ns; SIGNOFF PASS 31; 9106 scan_en ends; hold +0.156 fast; ECO changed nothing
+release-2.1g,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,make signoff in a fresh clone of e2806ba from an empty build: four layouts and 24 views byte for byte; all four SIGNOFF PASS with record 30/30; own checks pass on all four layouts; 6825 s
+release-2.1h,ff0d38098f9d,eco,1.007,0.000,0.076,0,0,965745,signoff --release of bch_decoder_spares in the same clone of e2806ba; SIGNOFF PASS 32 with record 30/30; 1020 s

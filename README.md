@@ -22,10 +22,10 @@ whole sign-off (SIGNOFF PASS, `runs/scan-enable.rst`, `signoff/bch_decoder_spare
 frozen check that holds its ports, pin shapes, pin order and outline to release 2.0's layout,
 and the project's own checks. A metal-only trial put
 a spare buffer into a live net and passed the frozen check with every cell in place
-(`runs/spares-trial.rst`). Release 2.1 is commit `b76d238`, with the layout first handed off
-at `ef836f1` and new capture constraints and Liberty views. A fresh clone of `ef836f1` with an
-empty build folder passed `make signoff`, which rebuilt all four releases byte for byte and
-passed all four sign-offs and their own checks in 4.6 hours, and the `--release` run
+(`runs/spares-trial.rst`). Release 2.1 is commit `e2806ba`, with the layout first handed off
+at `ef836f1` and new capture constraints and Liberty views. A fresh clone of it with an empty
+build folder passed `make signoff`, which rebuilt all four releases byte for byte and passed
+all four sign-offs and their own checks in 1.9 hours, and the `--release` run
 (`runs/release-2.1.rst`).
 
 Release 2.0 runs the Chien array at the planned parallelism of 8, which releases one corrected
@@ -45,7 +45,7 @@ netlist (build 35), its whole sign-off with `--record` (`signoff-spares`, workin
 `6471748`) and `make spares-own-checks` on the same layout (at `6471748`). The layout has not
 changed since. The sign-off was run again with `--record` when the capture mode began to time
 `scan_en` (`signoff-scan-enable`, working tree at `f9ed7b3`), with the same figures apart from
-that mode's, and so were the own checks (at `9348a34`). Release 2.0's come from the layout that `make
+that mode's, and so were the own checks (at `9348a34`, and in `make signoff` at `e2806ba`). Release 2.0's come from the layout that `make
 p8-views` builds from the RTL of `e627a8c`, its whole sign-off with `--record` (`signoff-p8`,
 working tree at `611867f`) and `make p8-own-checks` on the same layout. Release 1.1's come from `make eco1-layout` and its
 whole sign-off `signoff-eco1` (working tree at `fdb6974`), and release 1.0's from `make views`
@@ -115,10 +115,10 @@ the synchronizer MTBF.
 
 Open, each with its reason in the document named:
 
-- `make signoff` took 4.6 hours in its one clean run (`runs/release-2.1.rst`), on a machine
-  where the DRC ran 2.2 times slower than in the run before. Release 1.1's sign-off waits for
-  another release's sign-off and its own checks to end, so in the last part of the run only
-  its sign-off and own checks ran, on part of the machine.
+- `make signoff` took 1.9 hours in its last clean run and 4.6 hours in the one before, on a
+  machine whose DRC ran about three times slower (`runs/release-2.1.rst`). Release 1.1's
+  sign-off waits for another release's sign-off and its own checks to end, so in the last part
+  of the run only its sign-off and own checks run, on part of the machine.
 - Releases 1.0, 1.1 and 2.0 stay as released: their capture modes hold `scan_en` at 0, so
   their sign-offs time no path from it and their Liberty views give it no arc. Release 2.1 is
   the hand-off.
