@@ -118,8 +118,18 @@ The model check (``make spares-own-checks``) now times ``scan_en`` on both sides
 budget and ``-through`` false paths of its own for the launch against the other clock, and
 passes with 400 slacks of 237 ports at each corner (396 of 236 before). The worst differences are
 -7.0 ps (setup, ``ch3_tready``, slow) and -1.6 ps (hold, ``ahb_hready``, slow). The fast model
-against the slow layout still fails, with 455 mismatches. At 0.1 ns of slew on both pins the
-views give ``scan_en`` these arcs:
+against the slow layout still fails, with 455 mismatches. The same check on the views first
+handed off at ``ef836f1``, with the same netlist and SPEF, fails on ``scan_en`` alone:
+
+.. code-block:: text
+
+   scan_en clk setup: layout 1.0463, model none
+   scan_en clk hold: layout 0.6141, model none
+   scan_en hclk setup: layout 10.7347, model none
+   scan_en hclk hold: layout 0.6579, model none
+   MODEL CHECK FAIL: 4 mismatches in 237 ports
+
+At 0.1 ns of slew on both pins the views give ``scan_en`` these arcs:
 
 .. list-table::
    :header-rows: 1
