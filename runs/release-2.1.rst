@@ -2,7 +2,7 @@ Release 2.1: make signoff and the release run in fresh clones
 ==============================================================
 
 Build 35 at ``e2806ba``: ``scan_en`` timed in capture
-----------------------------------------------------
+-----------------------------------------------------
 
 Commit ``e2806ba`` (build 35's layout, release 2.1's new capture constraints and Liberty views,
 and the record of ``runs/scan-enable.rst``) was cloned into a new folder with no ``build/``
